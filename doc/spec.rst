@@ -256,6 +256,11 @@ Both clock domains meet only through two-flop synchronizers (requests, acknowled
 
 Every flip-flop but the reset synchronizer stages becomes a scan cell (SDFHx1) after floorplan, and the cells are stitched by location into eight chains: seven on clk and one on ring_clk. No chain crosses a domain, so no lockup latch is needed, and no chain ends on a synchronizer's first stage. Every clock gate's test enable is scan_en.
 
+RTL freeze
+----------
+
+The RTL is frozen at TAPS = 13, with the content it has had since commit 1983289. The first full pass through layout and sign-off (runs 04 to 07) called for no RTL change: its misses were hold, clock slew and data slew, which the clock tree, routing and ECO stages repair. From the freeze on, an RTL change needs a reason from a report, a review or a failing test, and the commit that makes it names that reason. The outline below follows from the frozen RTL.
+
 Physical plan
 -------------
 
@@ -264,7 +269,29 @@ Outline and utilization
 
 The block is an L: a bounding box 1.6 times as wide as it is tall, with the north-east corner (40% of the width, 45% of the height) left to the sensor-interface receiver. The L therefore covers 1 - 0.40 x 0.45 = 0.82 of the box. Utilization is 53% of the L, counting cells, taps and macros.
 
-The first outline is 220 x 137.5 um (30,250 um2 of box, 24,805 um2 of L), with the notch at x above 132 um and y above 75.6 um. The eight SRAMs take 8 x 16.72 x 42 = 5,618 um2. At 53% the L holds 13,147 um2, so about 7,500 um2 of standard cells. The outline is set again at RTL freeze from the placed cell area.
+The first outline was 220 x 137.5 um, sized for about 7,500 um2 of standard cells. We set the final one at RTL freeze from the placed design of the frozen RTL (run 04, after placement and repair):
+
+==========================  ================
+Placed design               Area
+==========================  ================
+standard cells              6,387.9 um2
+taps                        114.0 um2
+SRAMs (8 x 16.72 x 42 um)   5,617.9 um2
+total                       12,119.8 um2
+L at 53%                    22,867.5 um2
+==========================  ================
+
+The core keeps 1.08 um from the die edge and from the notch, the notch corner snaps down to the site (0.054 um) and row (0.27 um) grid, and the core holds whole rows and sites. The narrowest die on a 0.1 um step whose L core reaches 22,867.5 um2 is 214.8 um wide:
+
+==========================  ================================
+Outline                     Value
+==========================  ================================
+bounding box                214.8 x 134.25 um
+die_area_um2 (box)          28,836.9
+notch                       x above 128.844 um, y above 73.71 um
+L-shaped core               22,873.2 um2
+placed design over the L    53.0%
+==========================  ================================
 
 Nothing of ours lies in the notch on any layer: no cells, wires, straps or pins.
 

@@ -28,7 +28,7 @@ proc track_grid {layer} {
 }
 
 # OUTLINE
-set die_width 214.6
+set die_width 214.8
 set aspect 1.6
 set notch_width_fraction 0.40
 set notch_height_fraction 0.45

@@ -20,26 +20,18 @@ foreach port {scan_en test_mode} {
 # DENSITY
 # The L is sized for 53% of cells, taps and macros, so the standard cells fill a smaller
 # share of the rows. The placer aims 10 points above that share, or above the real one
-# before the outline is rescaled, to leave room for repair buffers and the clock tree.
-set points [[$block getCoreAreaPolygon] getPoints]
-set count [$points size]
-set core_area 0.0
-for {set index 0} {$index < $count} {incr index} {
-  set this [$points get $index]
-  set next [$points get [expr {($index + 1) % $count}]]
-  set core_area [expr {$core_area + double([$this getX]) * [$next getY] - double([$next getX]) * [$this getY]}]
-}
-set core_area [expr {abs($core_area) / 2}]
+# if the cells have outgrown the outline, to leave room for repair buffers and the tree.
+set core_area [core_area]
 set row_area 0.0
 foreach row [$block getRows] {
   set box [$row getBBox]
-  set row_area [expr {$row_area + double([$box dx]) * [$box dy]}]
+  set row_area [expr {$row_area + [ord::dbu_to_microns [$box dx]] * [ord::dbu_to_microns [$box dy]]}]
 }
 set macro_area 0.0
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
-  set area [expr {double([$box getDX]) * [$box getDY]}]
+  set area [expr {[ord::dbu_to_microns [$box getDX]] * [ord::dbu_to_microns [$box getDY]]}]
   if {[[$inst getMaster] isBlock]} {
     set macro_area [expr {$macro_area + $area}]
   } else {

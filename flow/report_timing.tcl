@@ -28,15 +28,7 @@ foreach {check corner} {max ss min ff} {
 # UTILIZATION
 # Cells, taps and macros over the L-shaped core.
 set block [ord::get_db_block]
-set points [[$block getCoreAreaPolygon] getPoints]
-set count [$points size]
-set core_area 0.0
-for {set index 0} {$index < $count} {incr index} {
-  set this [$points get $index]
-  set next [$points get [expr {($index + 1) % $count}]]
-  set core_area [expr {$core_area + double([$this getX]) * [$next getY] - double([$next getX]) * [$this getY]}]
-}
-set core_area [expr {abs($core_area) / 2 / pow([$block getDbUnitsPerMicron], 2)}]
+set core_area [core_area]
 set areas [dict create cells 0.0 taps 0.0 macros 0.0]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]

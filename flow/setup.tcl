@@ -43,3 +43,25 @@ proc read_design {path} {
   source $platform_dir/setRC.tcl
   set_wire_rc -clock -layer M5
 }
+
+# AREA OF THE L-SHAPED CORE
+proc core_area {} {
+  set block [ord::get_db_block]
+  set points [[$block getCoreAreaPolygon] getPoints]
+  set count [$points size]
+  set twice 0.0
+  for {set index 0} {$index < $count} {incr index} {
+    set this [$points get $index]
+    set next [$points get [expr {($index + 1) % $count}]]
+    set twice [expr {$twice + double([$this getX]) * [$next getY] - double([$next getX]) * [$this getY]}]
+  }
+  return [expr {abs($twice) / 2 / pow([$block getDbUnitsPerMicron], 2)}]
+}
+
+# DRC MARKERS OF A DETAILED ROUTE
+proc router_markers {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  return [llength [regexp -all -inline -line {^\s*violation type:} [exec cat $report]]]
+}

@@ -4,7 +4,7 @@ Dragonet-DBF is the amplitude-guided joint bilateral depth filter of the headset
 
 ![Routed design](runs/dbf_layout.png)
 
-The design is **not signed off**. It has been built to GDS and judged by every sign-off group: all pass but three timing items (hold, clock slew, data slew), which stand in signoff/pending. An ECO stage that fixes them is in the flow; its first route stopped with DRT-1231 (run 07), so the final layout is still the one without it.
+The RTL is frozen (doc/spec.rst, "RTL freeze"), and the outline follows from it. The design is **not signed off**. It has been built to GDS and judged by every sign-off group: all pass but three timing items (hold, clock slew, data slew), which stand in signoff/pending. An ECO stage that fixes them is in the flow; its first route stopped with DRT-1231 (run 07), so the final layout is still the one without it.
 
 ## Status
 
@@ -17,7 +17,7 @@ The design is **not signed off**. It has been built to GDS and judged by every s
 | Clock slew at TT | 60 ps | 69.5 ps on 12 pins (open) | run 05 |
 | Data slew | Liberty 320 ps | 327 ps on one net (open) | run 05 |
 | Port skew | 5% or 30 ps | 33.5 ps passes (5% of 889 = 44 ps) | run 05 |
-| Utilization over the L | 53% | 53.1% placed (214.6 x 134.125 um), 55.5% routed | runs 01, 04r |
+| Utilization over the L | 53% | 53.0% placed on the outline set at RTL freeze (214.8 x 134.25 um) | run 08 |
 | SLVT share | at most 32% of cells | 26.1% placed | run 01 |
 | Static IR drop | 2.4% per rail at virus power | 2.37% (16.6 mV at TT), 77.9 mW (estimate: SRAM power is Liberty plus 2.5 mW each) | run 05 |
 | Routing | M1 to M7 signals, no DRC | M2 to M7, 0 overflow, 0 router markers, DRC and LVS pass | runs 04r, 05 |
