@@ -78,19 +78,17 @@ route: grt
 
 # ECO
 # The last violations are fixed on the routed database, from its own extraction.
-# The stage does not finish yet (the router stops with DRT-1231, see runs), so
-# finish still reads the routed database.
 extract: route
 	@STAGE_INPUTS="$(BUILD)/5_route.odb $(SETUP) flow/extract.tcl" \
 	  $(STAGE) 6_0_extract $(BUILD)/5_route.spef $(OPENROAD) flow/extract.tcl
 
 eco: extract
-	@STAGE_INPUTS="$(BUILD)/5_route.odb $(BUILD)/5_route.spef constraints/func.sdc $(SETUP) flow/eco.tcl" \
+	@STAGE_INPUTS="$(BUILD)/5_route.odb $(BUILD)/5_route.spef constraints/func.sdc constraints/shift.sdc $(SETUP) flow/eco.tcl" \
 	  $(STAGE) 6_1_eco $(BUILD)/6_1_eco_route.odb $(OPENROAD) flow/eco.tcl
 
 # FINISHING
-finish: route
-	@STAGE_INPUTS="$(BUILD)/5_route.odb constraints/func.sdc $(SETUP) flow/finish.tcl" \
+finish: eco
+	@STAGE_INPUTS="$(BUILD)/6_1_eco_route.odb constraints/func.sdc $(SETUP) flow/finish.tcl" \
 	  $(STAGE) 6_final $(BUILD)/final.gds $(OPENROAD) flow/finish.tcl
 
 # SIGN-OFF

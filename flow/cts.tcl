@@ -75,6 +75,47 @@ foreach entry $sram_clocks {
     [ord::dbu_to_microns $best_distance]]
 }
 
+# SRAM CLOCK BUFFERS
+# No leaf lies near the top-row pairs, whose clock pins sit at the core's top edge. Two
+# SRAM clock pins and about 40 um of wire on a leaf slowed the edge at every register of
+# that leaf beyond the 60 ps limit, so a buffer beside the leaf driver takes the far pins.
+# The edit is made in the database because the timer's name lookup does not take the
+# escaped brackets of the SRAM pin names.
+set far_limit 15.0
+set far_pins {}
+foreach entry $sram_clocks {
+  set pin [lindex $entry 0]
+  set net [$pin getNet]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    set distance [expr {abs($x - [[$pin getBBox] xMin]) + abs($y - [[$pin getBBox] yMin])}]
+    if {[ord::dbu_to_microns $distance] > $far_limit} {
+      dict lappend far_pins [$net getName] [list $pin $x $y]
+    }
+  }
+}
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set index 0
+dict for {net_name loads} $far_pins {
+  set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$index]
+  set branch [odb::dbNet_create $block sram_clock_$index]
+  $branch setSigType CLOCK
+  lassign [lindex $loads 0] first x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [$block findNet $net_name]
+  [$buffer findITerm Y] connect $branch
+  foreach load $loads {
+    set pin [lindex $load 0]
+    $pin disconnect
+    $pin connect $branch
+    puts "cts: [[$pin getInst] getName] clk on sram_clock_buffer_$index from $net_name"
+  }
+  incr index
+}
+global_connect
+
 # LEGALIZATION
 detailed_placement
 estimate_parasitics -placement
@@ -86,7 +127,7 @@ set ::clock_tree_built 1
 source constraints/func.sdc
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 10
 detailed_placement
 
 # SHIFT MODE REPAIR
@@ -98,8 +139,8 @@ detailed_placement
 source constraints/shift.sdc
 unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
-repair_design
-repair_timing -hold -hold_margin 5
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -hold -hold_margin 10
 detailed_placement
 optimize_mirroring
 check_placement -verbose

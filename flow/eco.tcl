@@ -9,7 +9,7 @@ foreach corner {ss ff tt} {
 }
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# Placement and master of every instance before the round, to find what it touched.
+# Master and placement of every instance before the round, to find what it touched.
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
@@ -18,89 +18,71 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # ELECTRICAL AND HOLD REPAIR
-# Timing comes from the routed wires' own extraction.
-repair_design -slew_margin 5
-repair_timing -hold -hold_margin 4
-
-# SRAM CLOCK BUFFERS
-# The tree hangs each SRAM clock pin on the nearest register leaf, but the top-row pairs
-# are about 40 um from theirs, and that wire slowed the clock edge at every register on
-# the same leaf beyond the 60 ps limit. A buffer beside the leaf driver now carries the
-# long wire to the pair alone. The edit is made in the database, because the SRAM pin
-# names hold escaped brackets that the timer's name lookup does not take.
-set far_limit 15.0
-set far_pins {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set pin [$inst findITerm clk]
-  set net [$pin getNet]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    lassign [[$iterm getInst] getLocation] x y
-    set distance [ord::dbu_to_microns [expr {abs($x - [[$pin getBBox] xMin]) + abs($y - [[$pin getBBox] yMin])}]]
-    if {$distance > $far_limit} {
-      dict lappend far_pins [$net getName] [list $pin $x $y]
-    }
-  }
-}
-set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-set index 0
-dict for {net_name loads} $far_pins {
-  set leaf [$block findNet $net_name]
-  set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$index]
-  set branch [odb::dbNet_create $block sram_clock_$index]
-  $branch setSigType CLOCK
-  lassign [lindex $loads 0] first x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $leaf
-  [$buffer findITerm Y] connect $branch
-  foreach load $loads {
-    set pin [lindex $load 0]
-    $pin disconnect
-    $pin connect $branch
-    puts "eco: [[$pin getInst] getName] clk on sram_clock_buffer_$index from $net_name"
-  }
-  incr index
-}
-global_connect
+# Timing comes from the routed wires' own extraction, with the derates of sign-off, and
+# its hold slack equalled sign-off's to the picosecond (run 07). The stage therefore
+# repairs only what sign-off would fail, because every edit costs a whole detailed route.
+# As in the earlier stages, shift mode leaves scan_en free so that the links behind
+# clock gates are timed.
+repair_design
+repair_timing -hold -hold_margin 0
+source constraints/shift.sdc
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_timing -hold -hold_margin 0
 
 # LEGALIZATION
+# Only the new and resized cells may move, so that the rest of the routing stands.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
-# Wires of every net whose pins were added, resized or moved are routed again.
-set touched {}
+set changed {}
 foreach inst [$block getInsts] {
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq $now} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
+  if {![dict exists $before [$inst getName]] || [dict get $before [$inst getName]] ne $now} {
+    lappend changed $inst
+  }
+}
+
+# REROUTED NETS
+# On this block the router's incremental mode stopped with DRT-1231 on pins of untouched
+# nets, first next to the new cells and then, with those nets routed again too, on a scan
+# enable pin (runs 07 and 08). Once anything has changed, every signal wire is therefore
+# routed again along the guides that the global route keeps.
+set rerouted 0
+if {[llength $changed] > 0} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr rerouted
     }
   }
 }
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: [dict size $touched] nets routed again"
+puts "eco: [llength $changed] cells changed, $rerouted nets routed again"
 global_route -end_incremental
 
 # ROUTE
 set drc_report $build_dir/reports/6_1_eco_drc.rpt
 file delete $drc_report
-detailed_route -output_drc $drc_report -verbose 1
+if {$rerouted > 0} {
+  detailed_route -output_drc $drc_report -verbose 1
+}
 if {![design_is_routed -verbose]} {
   error "the ECO left unrouted nets"
 }
-set markers 0
-if {[file exists $drc_report]} {
-  set markers [llength [regexp -all -inline -line {^\s*violation type:} [exec cat $drc_report]]]
-}
+set markers [router_markers $drc_report]
 puts "eco: $markers router DRC markers"
 write_db $build_dir/6_1_eco_route.odb
 if {$markers > 0} {

@@ -15,14 +15,14 @@ if {$::env(ROUTE_STEP) eq "global"} {
 
   # REPAIR ON GLOBAL ROUTES
   estimate_parasitics -global_routing
-  repair_design
+  repair_design -slew_margin 10 -cap_margin 10
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_grt_congestion_design.rpt
 
   estimate_parasitics -global_routing
   repair_timing -setup -repair_tns 100
-  repair_timing -hold -hold_margin 5
+  repair_timing -hold -hold_margin 12
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_grt_congestion_timing.rpt
@@ -32,7 +32,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
   source constraints/shift.sdc
   unset_case_analysis [get_ports {scan_en test_mode}]
   estimate_parasitics -global_routing
-  repair_timing -hold -hold_margin 5
+  repair_timing -hold -hold_margin 12
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_grt_congestion_shift.rpt
@@ -80,10 +80,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
   if {![design_is_routed -verbose]} {
     error "the design has unrouted nets"
   }
-  set markers 0
-  if {[file exists $drc_report]} {
-    set markers [llength [regexp -all -inline -line {^\s*violation type:} [exec cat $drc_report]]]
-  }
+  set markers [router_markers $drc_report]
   puts "route: $markers router DRC markers, $antennas antenna violations"
 
   # The database is written either way, so that a failed route can be inspected.
