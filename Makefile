@@ -26,7 +26,8 @@ SYNTH_RUN := $(ORFS) clean_synth && $(ORFS) synth \
   && cp $(ORFS_REPORTS)/synth_stat.txt $(BUILD)/reports/synth_stat.txt
 
 .PHONY: all synth floorplan scan pdn place stitch placed cts grt route extract eco finish signoff ir-floorplan check-floorplan \
-  check-floorplan-fails scan-shift scan-shift-fails four-state four-state-fails own-checks ci clean
+  check-floorplan-fails scan-shift scan-shift-fails four-state four-state-fails module-equiv module-equiv-fails \
+  own-checks ci clean
 
 all: placed
 
@@ -140,6 +141,22 @@ scan-shift-fails:
 	grep -q 'SCAN SHIFT FAIL: 1 of 8 chains' $(SCAN_CUT)/low_se.log
 	grep -q '^scan shift: chain 3, .* bits wrong' $(SCAN_CUT)/low_se.log
 
+# The synthesized divider and adder trees proved equal to their RTL modules, where the
+# sign-off rtl check could not pair registers. The sign-off equiv check relates the final
+# netlist to the synthesized one.
+SYNTH_NETLIST ?= $(BUILD)/1_synth.v
+
+module-equiv:
+	python3 scripts/module_equiv.py $(SYNTH_NETLIST) u_div dbf_div
+	python3 scripts/module_equiv.py $(SYNTH_NETLIST) u_tree dbf_tree TAPS=13
+
+# Two flops of the divider with their inputs swapped must fail the proof on those registers.
+module-equiv-fails:
+	mkdir -p build/own
+	python3 tests/cases/swap_flop_inputs.py $(SYNTH_NETLIST) 'dbf_div$$dbf.u_div' build/own/div_swapped.v
+	python3 scripts/module_equiv.py build/own/div_swapped.v u_div dbf_div > build/own/div_swapped.log 2>&1; test $$? -ne 0
+	grep -q 'unproven .g_digit.0..g_carry.divisor_q.10._gold' build/own/div_swapped.log
+
 # Control outputs after minimum resets, on the RTL and on FOUR_STATE_NETLIST when set.
 FOUR_STATE_NETLIST ?=
 
@@ -155,11 +172,11 @@ four-state-fails:
 
 own-checks:
 	@failed=""; \
-	for target in check-floorplan scan-shift four-state; do \
+	for target in check-floorplan scan-shift four-state module-equiv; do \
 	  $(MAKE) --no-print-directory $$target FOUR_STATE_NETLIST=$(NETLIST) || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks: failed$$failed"; exit 1; fi; \
-	echo "own checks: check-floorplan, scan-shift and four-state passed on $(NETLIST)"
+	echo "own checks: check-floorplan, scan-shift, four-state and module-equiv passed on $(NETLIST)"
 
 ci:
 	scripts/ci.sh

@@ -31,6 +31,7 @@ Sign-off is the ``signoff`` command. These project scripts cover what it does no
 - scripts/check_floorplan.tcl: utilization over the L, the notch, pin edges, SRAM orientation, scan chains and enables, routing layers, SLVT share. ``make check-floorplan-fails`` shows it failing on settings that route signals on M9.
 - scripts/scan_shift.sh: traces every chain in a netlist and shifts an LFSR pattern through all eight in shift mode. ``make scan-shift-fails`` shows it failing on a cut link and on a scan enable tied low.
 - scripts/four_state.sh: an Icarus run in which no control output may be unknown after minimum-length resets. ``make four-state-fails`` shows it failing with a reset left undriven.
+- scripts/module_equiv.py: stands in for the sign-off ``rtl`` item, which could not pair the divider's registers on the layout of run 08. ``make module-equiv`` proves the synthesized divider (u_div) and adder trees (u_tree) equal to their RTL modules with Yosys, by induction eight cycles deep, with the clock gates modelled as plain gates on both sides. The sign-off ``equiv`` check relates the final netlist to the synthesized one. The window's four registers that the item also named (in_active[10] to [13]) are not covered, because induction does not close over the window's counters. ``make module-equiv-fails`` shows the proof failing when two divider flops swap their inputs.
 - tests/test_model.py: property and hand-computed checks of the reference model.
 
 Mutants
