@@ -17,6 +17,13 @@ Run  Date        Commit   Stage reached       WNS    TNS  Hold  Overflow  DRC  A
 05   2026-12-25  1983289  sign-off (parts)    +28.1  0    -1.3  0         0    6,931     every group in five parts; hold, clock slew and data slew open
 06   2026-12-25  1983289  sign-off (whole)    +28.1  0    -1.3  0         0    6,931     25 checks pass; slack, clocks, electrical open; record missing
 07   2026-12-25  d05db98  ECO route (failed)  -      -    -     -         965  -         DRT-1231 in the second pass; finish keeps the routed database
+08   2026-12-25  9f091a8  placed (3_3)        +48.4  0    +4.8  -         -    6,394     frozen RTL, 214.8 x 134.25 um, 53.0% over the L
+08c  2026-12-25  9f091a8  clock tree (4_cts)  +4.2   0    +8.2  -         -    7,026     SRAM clock buffers, hold margin 10 ps
+08g  2026-12-25  9f091a8  global route (5_1)  +4.1   0    +12   0         -    7,071     hold margin 12 ps, slew and capacitance margin 10%
+08s  2026-12-25  9f091a8  sign-off (whole)    +23.8  0    +1.2  0         0    7,071     slack, clock slew, data slew closed; IR 2.45% and rtl open
+09   2026-12-25  3044d9e  placed (3_3)        +41.7  0    +4.8  -         -    6,393     M6 straps 0.544 um at 2.7 um
+09g  2026-12-25  3044d9e  global route (5_1)  +2.7   0    +12   0         -    7,084     M6 usage 9.4%
+09s  2026-12-25  3044d9e  sign-off (whole)    +13.0  0    +3.6  0         0    7,084     IR 1.90% passes; clock slew 61.4 ps on 3 pins; rtl open (tool)
 ===  ==========  =======  ==================  =====  ===  ====  ========  ===  ========  ==============================================================
 
-Records: 01_trial_placement.rst, 02_ir_floorplan.rst, 03_clock_tree.rst, 04_route.rst, 05_signoff_first_final.rst, 06_signoff_full.rst, 07_eco_first.rst. The choice of TAPS is in trial_synthesis.rst.
+Records: 01_trial_placement.rst, 02_ir_floorplan.rst, 03_clock_tree.rst, 04_route.rst, 05_signoff_first_final.rst, 06_signoff_full.rst, 07_eco_first.rst, 08_freeze_route.rst, 09_grid_m6.rst. The choice of TAPS is in trial_synthesis.rst.

@@ -4,7 +4,7 @@ Dragonet-DBF is the amplitude-guided joint bilateral depth filter of the headset
 
 ![Routed design](runs/dbf_layout.png)
 
-The RTL is frozen (doc/spec.rst, "RTL freeze"), and the outline follows from it. The design is **not signed off**. It has been built to GDS and judged by every sign-off group: all pass but three timing items (hold, clock slew, data slew), which stand in signoff/pending. An ECO stage that fixes them is in the flow; its first route stopped with DRT-1231 (run 07), so the final layout is still the one without it.
+The RTL is frozen (doc/spec.rst, "RTL freeze"), and the outline follows from it. The design is **not signed off**. The last whole sign-off run (run 09) passed 24 checks, with timing, IR drop, DRC and LVS clean, and left two items open in signoff/pending: clock slew at TT on three register clock pins (61.4 ps against 60 ps), and the rtl item, which fails on the tool's register pairing and for which `make module-equiv` stands in.
 
 ## Status
 
@@ -12,19 +12,19 @@ The RTL is frozen (doc/spec.rst, "RTL freeze"), and the outline follows from it.
 |---|---|---|---|
 | Throughput | 1 pixel per cycle (goal 0.999) | 1.0000 on the 1,024 x 40 virus frame | bench `test=workload`, b8797d6 |
 | Latency | 32 cycles | L = 19; drain rows at fixed offsets (see below) | bench, every output pixel's cycle checked |
-| Setup, clk at SS with 5% OCV | 889 ps, 27 ps uncertainty | +28.1 ps, extracted, signed-off timer | run 05 (flow of 1983289) |
-| Hold at FF | 8 ps uncertainty | -1.3 ps on 2 scan links (open) | run 05 |
-| Clock slew at TT | 60 ps | 69.5 ps on 12 pins (open) | run 05 |
-| Data slew | Liberty 320 ps | 327 ps on one net (open) | run 05 |
-| Port skew | 5% or 30 ps | 33.5 ps passes (5% of 889 = 44 ps) | run 05 |
-| Utilization over the L | 53% | 53.0% placed on the outline set at RTL freeze (214.8 x 134.25 um) | run 08 |
-| SLVT share | at most 32% of cells | 26.1% placed | run 01 |
-| Static IR drop | 2.4% per rail at virus power | 2.37% (16.6 mV at TT), 77.9 mW (estimate: SRAM power is Liberty plus 2.5 mW each) | run 05 |
-| Routing | M1 to M7 signals, no DRC | M2 to M7, 0 overflow, 0 router markers, DRC and LVS pass | runs 04r, 05 |
-| Scan | full scan, eight chains | 8 chains (7 x 844-845 on clk, 761 on ring_clk); shift simulation passes on the final netlist | run 01, scripts/scan_shift.sh |
-| Placed instances | about 50,000 | 50,506 cells in the final layout (TAPS 13) | run 04r |
-| Function | bench, coverage, mutants, gatesim | all pass; coverage 100% of lines and branches | signoff --only, b8797d6 and run 05 |
-| Sign-off | SIGNOFF PASS | one whole run: 25 checks pass; slack, clocks, electrical open, record not yet written | run 06 |
+| Setup, clk at SS with 5% OCV | 889 ps, 27 ps uncertainty | +13.0 ps, extracted, signed-off timer | run 09 (flow of 3044d9e) |
+| Hold at FF | 8 ps uncertainty | +3.6 ps | run 09 |
+| Clock slew at TT | 60 ps | 61.4 ps on 3 pins of one tap 12 leaf (open) | run 09 |
+| Data slew | Liberty 320 ps | passes, worst 285 ps at TT | runs 08, 09 |
+| Port skew | 5% or 30 ps | 17.9 ps | run 09 |
+| Utilization over the L | 53% | 53.0% placed on the outline set at RTL freeze (214.8 x 134.25 um) | runs 08, 09 |
+| SLVT share | at most 32% of cells | 26.1% | run 09, scripts/check_floorplan.tcl |
+| Static IR drop | 2.4% per rail at virus power | 1.90% VDD (13.3 mV at TT), 1.28% VSS, 78.8 mW (estimate: SRAM power is Liberty plus 2.5 mW each) | run 09 |
+| Routing | M1 to M7 signals, no DRC | M2 to M7, 0 overflow, 0 router markers, DRC and LVS pass | run 09 |
+| Scan | full scan, eight chains | 8 chains (7 x 844-845 on clk, 761 on ring_clk); shift simulation passes on the final netlist | run 09, scripts/scan_shift.sh |
+| Placed instances | about 50,000 | 52,519 cells in the final layout (TAPS 13) | run 09 |
+| Function | bench, coverage, mutants, gatesim | all pass; coverage 100% of lines and branches | run 09 |
+| Sign-off | SIGNOFF PASS | 24 checks pass; clock slew open; rtl open as a tool fault, module-equiv standing in | run 09 |
 
 The bottom two rows of a frame cannot leave within 32 cycles of their last window pixel, because all three of the last output rows complete during the frame's last input line. They leave at fixed cycles counted from the frame's last pixel, as doc/integration.rst states. This is the block's one departure from the latency clause.
 
@@ -47,6 +47,6 @@ The project needs the machine's OpenROAD, OpenROAD-flow-scripts (asap7 platform)
 
 - Test command (what CI runs): `make ci`. It runs the model checks, `signoff run signoff/dbf.toml --only lock,design,bench,coverage,mutants`, the flow through placement and repair, `signoff run --early` on the placed database, and the floorplan and scan check with its bad-input case.
 - `make placed` builds through placement and repair; every stage saves a database in `build/dbf/` and reruns only when its inputs change.
-- `make finish` builds through clock tree and routing to `build/dbf/final.gds`, `final.odb`, `final.v` and `final.spef`. `make eco` runs the ECO stage on the routed database (not yet routing clean, run 07).
-- `make signoff` runs `signoff run signoff/dbf.toml` on that layout. `make own-checks` runs the project's own checks (floorplan and scan targets, scan shift on the final netlist, four-state reset run).
+- `make finish` builds through clock tree, routing and the ECO stage to `build/dbf/final.gds`, `final.odb`, `final.v` and `final.spef`. The ECO stage (`make eco`) repairs slew and hold on the routed database from its own extraction and routes the changed nets again.
+- `make signoff` runs `signoff run signoff/dbf.toml` on that layout. `make own-checks` runs the project's own checks (floorplan and scan targets, scan shift on the final netlist, four-state reset run, and module-equiv, which proves the synthesized divider and adder trees equal to their RTL in place of the sign-off rtl item).
 - `make ir-floorplan` runs static drop on the grid with an estimated power.
