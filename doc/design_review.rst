@@ -49,7 +49,7 @@ First review
      - One feed point a bump read 2.7% drop at 1.6 W/mm2, over the 2.4% limit. Eight SRAMs in two rows make about 3 W/mm2 with one bump per 5,000 um2 a rail.
      - high
      - Each bump feeds the M9 straps under a 16 um landing. The SRAM pairs are spread so that no 50 um bump cell carries more than about two. The grid over the SRAMs is sized for 4 W/mm2, and static drop is first run at floorplan.
-     - IR at floorplan (runs/); the sign-off ir check at 2.4%
+     - IR at floorplan (runs/); the sign-off ir check at 2.4% (run 08 failed at 2.45% on VDD at the east end of the south strip, 85 um from a VDD bump; run 09 passes at 1.90% with wider M6 straps)
    * - DR8
      - Twenty-one slices each read the 128-bit amplitude table, about 45 mm of wire and 2,688 sink pins in the densest region, for a function of the pixel alone.
      - medium

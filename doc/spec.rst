@@ -329,4 +329,4 @@ Supply comes from VDD and VSS bumps alternating on a 50 um grid over the block. 
 
 The SRAM models carry no power, so each SRAM counts 2.5 mW, 20 mW for all eight. Static drop is linear in current, so the requirement of 3% at 1.25 times the virus power is 2.4% at the virus power, which is the limit we sign off. At the typical corner (0.70 V) that is 16.8 mV per rail.
 
-The grid has followpins on M1 and M2, straps on M5, M6 and M7, and wide power-only straps on M8 and M9 under the bumps. Each SRAM joins its M4 supply pins to M5 straps, with via stacks up to M9 sized for about 4 W/mm2 over the macros. Static drop is first run at floorplan with the SRAMs' 2.5 mW and a power estimate from the synthesized netlist, and again at sign-off with the virus activity.
+The grid has followpins on M1 and M2, straps on M5, M6 and M7, and wide power-only straps on M8 and M9 under the bumps. No VDD bump lies east of x = 125 um in the south strip (the bump at x = 175 um is VSS, and the one above it is over the notch), so VDD reaches the strip's east end over 85 um of horizontal straps. M8 carries most of it, and M6 takes the widest strap its width table allows (0.544 um) at twice the M8 density, which lowered the drop there from 2.45% to 1.90% (runs 08 and 09). Each SRAM joins its M4 supply pins to M5 straps, with via stacks up to M9 sized for about 4 W/mm2 over the macros. Static drop is first run at floorplan with the SRAMs' 2.5 mW and a power estimate from the synthesized netlist, and again at sign-off with the virus activity.
