@@ -17,6 +17,55 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
+# CLOCK PIN SLEW
+# A leaf whose registers lie far apart can slow the edge at its far pins beyond the
+# 60 ps limit at TT (run 09). Register clock pins above 57 ps there move to a buffer of
+# their own, placed among them, before the hold repair below sees the new arrivals.
+proc typical_slew {pin} {
+  array set keys {-scenes tt}
+  set scenes [sta::parse_scenes_or_all keys]
+  set worst 0.0
+  foreach vertex [$pin vertices] {
+    foreach edge {rise fall} {
+      set worst [expr {max($worst, [$vertex slew_scenes_string $edge $scenes max 0 3])}]
+    }
+  }
+  return $worst
+}
+
+set slew_limit 57.0
+set slow_pins {}
+foreach pin [get_pins -hierarchical */CLK] {
+  if {[get_property $pin slew_max] < $slew_limit || [typical_slew $pin] < $slew_limit} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  dict lappend slow_pins [[$iterm getNet] getName] $iterm
+}
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set index 0
+dict for {net_name iterms} $slow_pins {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] inst_x inst_y
+    incr x $inst_x
+    incr y $inst_y
+  }
+  set buffer [odb::dbInst_create $block $buffer_master clock_slew_buffer_$index]
+  set branch [odb::dbNet_create $block clock_slew_$index]
+  $branch setSigType CLOCK
+  $buffer setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [$block findNet $net_name]
+  [$buffer findITerm Y] connect $branch
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $branch
+    puts "eco: [[$iterm getInst] getName] clock on clock_slew_buffer_$index from $net_name"
+  }
+  incr index
+}
+global_connect
+
 # ELECTRICAL AND HOLD REPAIR
 # Timing comes from the routed wires' own extraction, with the derates of sign-off, and
 # its hold slack equalled sign-off's to the picosecond (run 07). The stage therefore
