@@ -3,9 +3,9 @@ Runs
 
 One row per run that reached a stage. Slack and hold are at the SS corner for setup and the worst corner for hold, in ps, with 5% OCV and 27 ps setup uncertainty. Before the clock tree the clocks are ideal. Area is standard-cell area without macros.
 
-===  ==========  =======  ==================  =====  ===  ====  ========  ===  ========  ==============================================================
+===  ==========  =======  ==================  =====  ===  ====  ========  ===  ========  =========================================================================================
 Run  Date        Commit   Stage reached       WNS    TNS  Hold  Overflow  DRC  Area um2  Notes
-===  ==========  =======  ==================  =====  ===  ====  ========  ===  ========  ==============================================================
+===  ==========  =======  ==================  =====  ===  ====  ========  ===  ========  =========================================================================================
 01   2026-12-25  86ece3a  placed (3_3)        +43.0  0    +4.9  -         -    6,392     TAPS 13, 214.6 x 134.1 um, 53.1% over the L
 01g  2026-12-25  86ece3a  global route probe  +10.7  0    -     0         -    6,392     global-route parasitics on the placed database
 02   2026-12-25  af928a5  IR at floorplan     -      -    -     -         -    5,991     static drop 1.43% VDD, 1.49% VSS at SS, estimated activity
@@ -24,6 +24,7 @@ Run  Date        Commit   Stage reached       WNS    TNS  Hold  Overflow  DRC  A
 09   2026-12-25  3044d9e  placed (3_3)        +41.7  0    +4.8  -         -    6,393     M6 straps 0.544 um at 2.7 um
 09g  2026-12-25  3044d9e  global route (5_1)  +2.7   0    +12   0         -    7,084     M6 usage 9.4%
 09s  2026-12-25  3044d9e  sign-off (whole)    +13.0  0    +3.6  0         0    7,084     IR 1.90% passes; clock slew 61.4 ps on 3 pins; rtl open (tool)
-===  ==========  =======  ==================  =====  ===  ====  ========  ===  ========  ==============================================================
+10   2026-12-25  031726c  sign-off (whole)    +16.5  0    -1.4  0         0    7,084     ECO: 7 clock pins on 2 new buffers, all wires rerouted; clock slew 45.6 ps; one hold miss
+===  ==========  =======  ==================  =====  ===  ====  ========  ===  ========  =========================================================================================
 
-Records: 01_trial_placement.rst, 02_ir_floorplan.rst, 03_clock_tree.rst, 04_route.rst, 05_signoff_first_final.rst, 06_signoff_full.rst, 07_eco_first.rst, 08_freeze_route.rst, 09_grid_m6.rst. The choice of TAPS is in trial_synthesis.rst.
+Records: 01_trial_placement.rst, 02_ir_floorplan.rst, 03_clock_tree.rst, 04_route.rst, 05_signoff_first_final.rst, 06_signoff_full.rst, 07_eco_first.rst, 08_freeze_route.rst, 09_grid_m6.rst, 10_eco_clock_slew.rst. The choice of TAPS is in trial_synthesis.rst.

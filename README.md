@@ -4,7 +4,7 @@ Dragonet-DBF is the amplitude-guided joint bilateral depth filter of the headset
 
 ![Routed design](runs/dbf_layout.png)
 
-The RTL is frozen (doc/spec.rst, "RTL freeze"), and the outline follows from it. The design is **not signed off**. The last whole sign-off run (run 09) passed 24 checks, with timing, IR drop, DRC and LVS clean, and left two items open in signoff/pending: clock slew at TT on three register clock pins (61.4 ps against 60 ps), and the rtl item, which fails on the tool's register pairing and for which `make module-equiv` stands in.
+The RTL is frozen (doc/spec.rst, "RTL freeze"), and the outline follows from it. The design is **not signed off**. The last whole sign-off run (run 10, after the ECO stage) passed 25 checks, with setup, clock slew, data slew, IR drop, DRC and LVS clean, and left two items open in signoff/pending: hold at FF on one scan link (-1.4 ps), which the ECO round itself caused, and the rtl item, which fails on the tool's register pairing and for which `make module-equiv` stands in.
 
 ## Status
 
@@ -12,19 +12,19 @@ The RTL is frozen (doc/spec.rst, "RTL freeze"), and the outline follows from it.
 |---|---|---|---|
 | Throughput | 1 pixel per cycle (goal 0.999) | 1.0000 on the 1,024 x 40 virus frame | bench `test=workload`, b8797d6 |
 | Latency | 32 cycles | L = 19; drain rows at fixed offsets (see below) | bench, every output pixel's cycle checked |
-| Setup, clk at SS with 5% OCV | 889 ps, 27 ps uncertainty | +13.0 ps, extracted, signed-off timer | run 09 (flow of 3044d9e) |
-| Hold at FF | 8 ps uncertainty | +3.6 ps | run 09 |
-| Clock slew at TT | 60 ps | 61.4 ps on 3 pins of one tap 12 leaf (open) | run 09 |
-| Data slew | Liberty 320 ps | passes, worst 285 ps at TT | runs 08, 09 |
-| Port skew | 5% or 30 ps | 17.9 ps | run 09 |
+| Setup, clk at SS with 5% OCV | 889 ps, 27 ps uncertainty | +16.5 ps, extracted, signed-off timer | run 10 (flow of 031726c) |
+| Hold at FF | 8 ps uncertainty | -1.4 ps on one scan link behind a clock pin that the ECO moved (open) | run 10 |
+| Clock slew at TT | 60 ps | 45.6 ps | run 10 |
+| Data slew | Liberty 320 ps | passes | run 10 |
+| Port skew | 5% or 30 ps | 16.8 ps | run 10 |
 | Utilization over the L | 53% | 53.0% placed on the outline set at RTL freeze (214.8 x 134.25 um) | runs 08, 09 |
 | SLVT share | at most 32% of cells | 26.1% | run 09, scripts/check_floorplan.tcl |
-| Static IR drop | 2.4% per rail at virus power | 1.90% VDD (13.3 mV at TT), 1.28% VSS, 78.8 mW (estimate: SRAM power is Liberty plus 2.5 mW each) | run 09 |
-| Routing | M1 to M7 signals, no DRC | M2 to M7, 0 overflow, 0 router markers, DRC and LVS pass | run 09 |
-| Scan | full scan, eight chains | 8 chains (7 x 844-845 on clk, 761 on ring_clk); shift simulation passes on the final netlist | run 09, scripts/scan_shift.sh |
-| Placed instances | about 50,000 | 52,519 cells in the final layout (TAPS 13) | run 09 |
-| Function | bench, coverage, mutants, gatesim | all pass; coverage 100% of lines and branches | run 09 |
-| Sign-off | SIGNOFF PASS | 24 checks pass; clock slew open; rtl open as a tool fault, module-equiv standing in | run 09 |
+| Static IR drop | 2.4% per rail at virus power | 1.90% VDD (13.3 mV at TT), 1.28% VSS, 78.8 mW (estimate: SRAM power is Liberty plus 2.5 mW each) | runs 09, 10 |
+| Routing | M1 to M7 signals, no DRC | M2 to M7, 0 overflow, 0 router markers, DRC and LVS pass | run 10 |
+| Scan | full scan, eight chains | 8 chains (7 x 844-845 on clk, 761 on ring_clk); shift simulation passes on the final netlist | run 10, scripts/scan_shift.sh |
+| Placed instances | about 50,000 | 52,521 cells in the final layout (TAPS 13) | run 10 |
+| Function | bench, coverage, mutants, gatesim | all pass; coverage 100% of lines and branches | run 10 |
+| Sign-off | SIGNOFF PASS | 25 checks pass; hold open on one endpoint; rtl open as a tool fault, module-equiv standing in | run 10 |
 
 The bottom two rows of a frame cannot leave within 32 cycles of their last window pixel, because all three of the last output rows complete during the frame's last input line. They leave at fixed cycles counted from the frame's last pixel, as doc/integration.rst states. This is the block's one departure from the latency clause.
 
