@@ -1,7 +1,12 @@
 Run 10: ECO round for the clock-pin slew
 ========================================
 
-Run 09 missed the 60 ps clock-pin slew at TT on three registers of one tap 12 leaf. The ECO stage (flow/eco.tcl, commit 031726c) now finds every register clock pin above 57 ps at TT on the routed wires' extraction and moves it onto a BUFx4 placed among those pins, then repairs slew and hold, legalizes only the new cells, and routes every signal wire again along the kept guides. It ran on run 09's routed database (``make finish THREADS=8``)::
+Run 09 missed the 60 ps clock-pin slew at TT on three registers of one tap 12 leaf. The ECO stage (flow/eco.tcl, commit 031726c) now finds every register clock pin above 57 ps at TT on the routed wires' extraction and moves it onto a BUFx4 placed among those pins, then repairs slew and hold, legalizes only the new cells, and routes every signal wire again along the kept guides. It ran on run 09's routed database (``make finish THREADS=8``).
+
+.. image:: dbf_layout.png
+   :width: 600
+
+::
 
     eco: u_bist/bist_addr\[3\]$_SDFFE_PP0P_ clock on clock_slew_buffer_0 from clknet_3_7__leaf_u_bist\/sequence_clock
     ...

@@ -20,11 +20,13 @@ Run  Date        Commit   Stage reached       WNS    TNS  Hold  Overflow  DRC  A
 08   2026-12-25  9f091a8  placed (3_3)        +48.4  0    +4.8  -         -    6,394     frozen RTL, 214.8 x 134.25 um, 53.0% over the L
 08c  2026-12-25  9f091a8  clock tree (4_cts)  +4.2   0    +8.2  -         -    7,026     SRAM clock buffers, hold margin 10 ps
 08g  2026-12-25  9f091a8  global route (5_1)  +4.1   0    +12   0         -    7,071     hold margin 12 ps, slew and capacitance margin 10%
+08e  2026-12-25  -        ECO route (failed)  -      -    -     -         -    -         neighbour-net reroute, never committed; one buffer; DRT-1231 on a scan enable pin
 08s  2026-12-25  9f091a8  sign-off (whole)    +23.8  0    +1.2  0         0    7,071     slack, clock slew, data slew closed; IR 2.45% and rtl open
 09   2026-12-25  3044d9e  placed (3_3)        +41.7  0    +4.8  -         -    6,393     M6 straps 0.544 um at 2.7 um
+09c  2026-12-25  3044d9e  clock tree (4_cts)  +2.8   0    +7.8  -         -    7,030     3,917 hold buffers
 09g  2026-12-25  3044d9e  global route (5_1)  +2.7   0    +12   0         -    7,084     M6 usage 9.4%
 09s  2026-12-25  3044d9e  sign-off (whole)    +13.0  0    +3.6  0         0    7,084     IR 1.90% passes; clock slew 61.4 ps on 3 pins; rtl open (tool)
 10   2026-12-25  031726c  sign-off (whole)    +16.5  0    -1.4  0         0    7,084     ECO: 7 clock pins on 2 new buffers, all wires rerouted; clock slew 45.6 ps; one hold miss
 ===  ==========  =======  ==================  =====  ===  ====  ========  ===  ========  =========================================================================================
 
-Records: 01_trial_placement.rst, 02_ir_floorplan.rst, 03_clock_tree.rst, 04_route.rst, 05_signoff_first_final.rst, 06_signoff_full.rst, 07_eco_first.rst, 08_freeze_route.rst, 09_grid_m6.rst, 10_eco_clock_slew.rst. The choice of TAPS is in trial_synthesis.rst.
+Records: 01_trial_placement.rst, 02_ir_floorplan.rst, 03_clock_tree.rst, 04_route.rst, 05_signoff_first_final.rst, 06_signoff_full.rst, 07_eco_first.rst, 08_freeze_route.rst, 09_grid_m6.rst, 10_eco_clock_slew.rst. The choice of TAPS is in trial_synthesis.rst. dbf_layout.png shows the newest layout (run 10), also where run 04 shows it.

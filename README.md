@@ -10,21 +10,21 @@ The RTL is frozen (doc/spec.rst, "RTL freeze"), and the outline follows from it.
 
 | Target | Requirement | Measured | Source |
 |---|---|---|---|
-| Throughput | 1 pixel per cycle (goal 0.999) | 1.0000 on the 1,024 x 40 virus frame | bench `test=workload`, b8797d6 |
-| Latency | 32 cycles | L = 19; drain rows at fixed offsets (see below) | bench, every output pixel's cycle checked |
-| Setup, clk at SS with 5% OCV | 889 ps, 27 ps uncertainty | +16.5 ps, extracted, signed-off timer | run 10 (flow of 031726c) |
-| Hold at FF | 8 ps uncertainty | -1.4 ps on one scan link behind a clock pin that the ECO moved (open) | run 10 |
-| Clock slew at TT | 60 ps | 45.6 ps | run 10 |
-| Data slew | Liberty 320 ps | passes | run 10 |
-| Port skew | 5% or 30 ps | 16.8 ps | run 10 |
-| Utilization over the L | 53% | 53.0% placed on the outline set at RTL freeze (214.8 x 134.25 um) | runs 08, 09 |
-| SLVT share | at most 32% of cells | 26.1% | run 09, scripts/check_floorplan.tcl |
-| Static IR drop | 2.4% per rail at virus power | 1.90% VDD (13.3 mV at TT), 1.28% VSS, 78.8 mW (estimate: SRAM power is Liberty plus 2.5 mW each) | runs 09, 10 |
-| Routing | M1 to M7 signals, no DRC | M2 to M7, 0 overflow, 0 router markers, DRC and LVS pass | run 10 |
-| Scan | full scan, eight chains | 8 chains (7 x 844-845 on clk, 761 on ring_clk); shift simulation passes on the final netlist | run 10, scripts/scan_shift.sh |
-| Placed instances | about 50,000 | 52,521 cells in the final layout (TAPS 13) | run 10 |
-| Function | bench, coverage, mutants, gatesim | all pass; coverage 100% of lines and branches | run 10 |
-| Sign-off | SIGNOFF PASS | 25 checks pass; hold open on one endpoint; rtl open as a tool fault, module-equiv standing in | run 10 |
+| Throughput | 1 pixel per cycle (goal 0.999) | 1.0000 on the 1,024 x 40 virus frame | bench `test=workload` in run 10, 031726c |
+| Latency | 32 cycles | L = 19; drain rows at fixed offsets (see below) | bench in run 10, 031726c, every output pixel's cycle checked |
+| Setup, clk at SS with 5% OCV | 889 ps, 27 ps uncertainty | +16.5 ps, extracted, signed-off timer | run 10, 031726c |
+| Hold at FF | 8 ps uncertainty | -1.4 ps on one scan link behind a clock pin that the ECO moved (open) | run 10, 031726c |
+| Clock slew at TT | 60 ps | 45.6 ps | run 10, 031726c |
+| Data slew | Liberty 320 ps | passes | run 10, 031726c |
+| Port skew | 5% or 30 ps | 16.8 ps | run 10, 031726c |
+| Utilization over the L | 53% | 53.0% placed on the outline set at RTL freeze (214.8 x 134.25 um) | runs 08 (9f091a8) and 09 (3044d9e), placement |
+| SLVT share | at most 32% of cells | 26.1% | run 09, 3044d9e, scripts/check_floorplan.tcl |
+| Static IR drop | 2.4% per rail at virus power | 1.90% VDD (13.3 mV at TT), 1.28% VSS, 78.8 mW (estimate: SRAM power is Liberty plus 2.5 mW each) | run 10, 031726c (run 09 the same) |
+| Routing | M1 to M7 signals, no DRC | M2 to M7, 0 overflow, 0 router markers, DRC and LVS pass | run 10, 031726c |
+| Scan | full scan, eight chains | 8 chains (7 x 844-845 on clk, 761 on ring_clk); shift simulation passes on the final netlist | run 10, 031726c, scripts/scan_shift.sh |
+| Placed instances | about 50,000 | 52,521 cells in the final layout (TAPS 13) | run 10, 031726c |
+| Function | bench, coverage, mutants, gatesim | all pass; coverage 100% of lines and branches | run 10, 031726c |
+| Sign-off | SIGNOFF PASS | 25 checks pass; hold open on one endpoint; rtl open as a tool fault, module-equiv standing in | run 10, 031726c |
 
 The bottom two rows of a frame cannot leave within 32 cycles of their last window pixel, because all three of the last output rows complete during the frame's last input line. They leave at fixed cycles counted from the frame's last pixel, as doc/integration.rst states. This is the block's one departure from the latency clause.
 
