@@ -81,3 +81,9 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_pixels_per_cycle"
 min = 0.999
+
+# Outline fixed at RTL freeze: 214.8 x 134.25 um bounding box of the L, 53% utilization over the L.
+[[goal]]
+figure = "die_area_um2"
+min = 28836.0
+max = 28837.0
