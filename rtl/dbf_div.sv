@@ -168,7 +168,7 @@ module dbf_div
 
       assign partial             = {g_digit[digit-1].g_carry.remainder_q, g_digit[digit-1].g_carry.low_q[LOW_BITS+1 -: 2]};
       assign divisor             = g_digit[digit-1].g_carry.divisor_q;
-      assign divisor_times_three = g_digit[digit-1].g_carry.divisor_times_three_q;
+      assign divisor_times_three = {g_digit[digit-1].g_carry.divisor_times_three_q, g_digit[digit-1].g_carry.divisor_q[0]};
       assign step                = divide_step(partial, divisor, divisor_times_three);
     end
 
@@ -187,13 +187,13 @@ module dbf_div
     if (digit < DIGITS - 1) begin : g_carry
       logic [MASS_W-1:0]    remainder_q;
       logic [MASS_W-1:0]    divisor_q;
-      logic [PARTIAL_W-1:0] divisor_times_three_q;
+      logic [PARTIAL_W-1:1] divisor_times_three_q;   // bit 0 of 3M is bit 0 of M
       logic [LOW_BITS-1:0]  low_q;
 
       always_ff @(posedge stage_clock) begin
         remainder_q           <= step[MASS_W-1:0];
         divisor_q             <= divisor;
-        divisor_times_three_q <= divisor_times_three;
+        divisor_times_three_q <= divisor_times_three[PARTIAL_W-1:1];
       end
 
       if (digit == 0) begin : g_low
