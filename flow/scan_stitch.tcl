@@ -19,6 +19,19 @@ proc clock_port {iterm} {
   return ""
 }
 
+# The clock gate in front of a clock pin, or nothing for a flop on the free tree.
+proc clock_gate {iterm} {
+  set net [$iterm getNet]
+  foreach driver [$net getITerms] {
+    if {![$driver isOutputSignal]} continue
+    set inst [$driver getInst]
+    set cell [[$inst getMaster] getName]
+    if {[string match ICG* $cell]} { return [$inst getName] }
+    if {[regexp {^(BUF|INV|HB|CKINV)} $cell]} { return [clock_gate [$inst findITerm A]] }
+  }
+  return ""
+}
+
 # Orders flops as a U: up the western half in bands, across, and down the eastern half,
 # so that both ends of a chain lie at the south of its region, toward the scan pins.
 proc serpentine {flops} {
@@ -47,7 +60,7 @@ set ring_flops {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
   lassign [$inst getLocation] x y
-  set flop [list $inst [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  set flop [list $inst [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [clock_gate [$inst findITerm CLK]]]
   switch [clock_port [$inst findITerm CLK]] {
     clk { lappend clk_flops $flop }
     ring_clk { lappend ring_flops $flop }
@@ -59,16 +72,46 @@ foreach inst [$block getInsts] {
 }
 
 # CHAINS
-# The clk flops are cut into seven strips of equal count from west to east.
+# A scan link between two branches of the clock tree needs hold delay for their skew.
+# In run 10, 2,992 such links carried 3,632 hold buffers and the 3,675 links within one
+# branch carried 160. Flops behind one clock gate therefore stay together, and the groups
+# are visited as a U over their centroids. Ungated flops are grouped in strips 20 um wide.
+proc group_order {flops} {
+  set groups {}
+  foreach flop $flops {
+    lassign $flop inst x y gate
+    if {$gate eq ""} {
+      set gate "free_[expr {int($x / 20.0)}]"
+    }
+    dict lappend groups $gate $flop
+  }
+  set centroids {}
+  dict for {gate members} $groups {
+    set x 0.0
+    set y 0.0
+    foreach flop $members {
+      set x [expr {$x + [lindex $flop 1]}]
+      set y [expr {$y + [lindex $flop 2]}]
+    }
+    lappend centroids [list $gate [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]
+  }
+  set order {}
+  foreach centroid [serpentine $centroids] {
+    lappend order {*}[serpentine [dict get $groups [lindex $centroid 0]]]
+  }
+  return $order
+}
+
+# The clk flops are cut into seven chains of equal count along that order.
 set chains {}
 set clk_count [llength $clk_flops]
-set by_x [lsort -real -index 1 $clk_flops]
+set clk_order [group_order $clk_flops]
 for {set chain 0} {$chain < 7} {incr chain} {
   set first [expr {$chain * $clk_count / 7}]
   set last [expr {($chain + 1) * $clk_count / 7 - 1}]
-  lappend chains [serpentine [lrange $by_x $first $last]]
+  lappend chains [lrange $clk_order $first $last]
 }
-lappend chains [serpentine $ring_flops]
+lappend chains [group_order $ring_flops]
 
 # A synchronizer's first stage must not drive scan_out, so the last other flop moves to the end.
 set ordered {}
