@@ -250,16 +250,18 @@ Each reset must stay low for at least four cycles of its own clock, with the clo
 Clocks and test
 ---------------
 
-``clk`` has one tree rooted at the west pin. Clock gates sit on the active table registers (enabled on load), on the pipeline registers of every tap (enabled by the stage valid) and on the line buffer's prefetch registers. The SRAM clock pins hang on the register tree, not on a macro tree of their own. ``ring_clk`` has a small tree of its own, with a clock gate on each shadow register word.
+``clk`` has one tree rooted at the west pin and ``ring_clk`` one rooted at the north pin. Clock gates sit on the active table registers (enabled on load), on the pipeline registers of every tap (enabled by the stage valid) and on the line buffer's prefetch registers in the clk domain, and on each shadow register word in the ring domain. Each gate drives its registers without a tree of its own, and the SRAMs are clocked about with the gates. The sizes are derived under Clock tree below.
 
 Both clock domains meet only through two-flop synchronizers (requests, acknowledges, error bits) and through held data whose load follows a synchronized level (shadow to active registers, BIST result to BIST_RESULT).
 
-Every flip-flop but the reset synchronizer stages becomes a scan cell (SDFHx1) after floorplan, and the cells are stitched by location into eight chains: seven on clk and one on ring_clk. No chain crosses a domain, so no lockup latch is needed, and no chain ends on a synchronizer's first stage. Every clock gate's test enable is scan_en.
+Every flip-flop but the reset synchronizer stages becomes a scan cell (SDFHx1) after floorplan, and the cells are stitched into eight chains: seven on clk and one on ring_clk. Registers behind one clock gate stay together in a chain, and the groups follow each other by location, so that few scan links cross between branches of the tree. No chain crosses a domain, so no lockup latch is needed, and no chain ends on a synchronizer's first stage. Every clock gate's test enable is scan_en.
 
 RTL freeze
 ----------
 
 The RTL is frozen at TAPS = 13, with the content it has had since commit 1983289. The first full pass through layout and sign-off (runs 04 to 07) called for no RTL change: its misses were hold, clock slew and data slew, which the clock tree, routing and ECO stages repair. From the freeze on, an RTL change needs a reason from a report, a review or a failing test, and the commit that makes it names that reason. The outline below follows from the frozen RTL.
+
+One change has been made since. The divider carried bit 0 of the divisor twice, in ``divisor_q`` and in ``divisor_times_three_q`` (3M and M share bit 0). Synthesis merged the two registers, and the sign-off ``rtl`` item then left the divider's pipeline unpaired and reported 75 registers as differing on the layouts of runs 08 to 10. The divider now keeps 3M from bit 1 up and takes bit 0 from the divisor register. The function is unchanged, the design loses six flip-flops, and the ``rtl`` item passes on the new netlist.
 
 Physical plan
 -------------
@@ -305,6 +307,27 @@ Floorplan
 - The ring node, shadow registers and BIST sit between the SRAM pairs and the notch, under the ring pins.
 
 Signals use M1 to M7. M8 and M9 carry power only.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is planned from its loads and from the clock-pin slew limit of 60 ps at TT. We keep 10% under it on extracted wires, so 54 ps. On runs 09 and 10 the routed slews read about 1.3 times the placement estimate, so the tree stage aims at 40 ps on the estimate.
+
+=====================  ===================  ==========================================================================
+Sink                   Load                 Driver
+=====================  ===================  ==========================================================================
+register (SDFHx1)      0.49 fF              a clock gate, or a leaf of the register tree
+clock gate (ICG)       2.27 fF              a leaf of the gate tree
+SRAM                   25 fF                a BUFx12 of its own
+wire                   0.2 fF per um        counted on the half perimeter of a group
+=====================  ===================  ==========================================================================
+
+- A clock gate drives its registers directly. Its registers are cut into groups of at most 24 clock pins within 20 um (half perimeter), at most 15.8 fF with their wire, and each further group gets a copy of the gate with the same clock, enable and test enable, placed at the group's centroid. A gate takes one drive step for every 2.5 fF of its group (ICGx1 to ICGx5), so that the gates' delays stay within about 15 ps of one another at SS.
+- The gates form the builder's macro tree, with leaves of six gates (13.6 fF) within 25 um on BUFx8. Free registers form the register tree, with leaves of at most 20 registers within 30 um on BUFx8. Trunks use BUFx12. The builder balances the two trees at the gates' clock pins, allowing for the gates' own delay.
+- Each SRAM clock pin (25 fF, as much as 50 registers) has a BUFx12 beside it, fed from the net that feeds the nearest gate-tree leaf, so that the SRAM is clocked about with the gates. Where that leaf driver is more than 20 um away, a BUFx8 beside the driver takes the long wire. The SRAM's 50 ps hold time then needs few hold buffers on its inputs, and its write and read paths keep over 250 ps of setup slack.
+- Each clock pin has a BUFx12 beside it, which drives the wire to the tree's root, because the port's BUFx2 budget driver took 105 ps and a 227 ps edge over that wire in run 10.
+
+Run 10 used the builder's own settings: it hung up to 187 registers over 130 um on one ICGx1, built trees below the gates and clocked them up to 144 ps ahead of the registers that drive their enables, and it needed 3,917 hold buffers at the tree stage, 3,632 of them on scan links between branches. The tree above and the scan order by clock gate replace that. Insertion delay and skew per clock, mode and corner on the final layout come from ``make clock-report``, and the figures are in the run records.
 
 Timing budgets
 ~~~~~~~~~~~~~~

@@ -239,8 +239,7 @@ dict for {cell load} $bump_load {
 file mkdir $build_dir/reports
 set report [open $build_dir/reports/floorplan.rpt w]
 
-set core_area [expr {($core_right - $core_left) * ($core_top - $core_bottom) \
-                     - ($core_right - $inner_x) * ($core_top - $inner_y)}]
+set core_area [core_area]
 set row_area 0
 set cell_area 0
 set tap_area 0

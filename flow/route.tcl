@@ -20,8 +20,9 @@ if {$::env(ROUTE_STEP) eq "global"} {
   detailed_placement
   global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_grt_congestion_design.rpt
 
+  # Setup keeps the 15 ps margin of the tree stage.
   estimate_parasitics -global_routing
-  repair_timing -setup -repair_tns 100
+  repair_timing -setup -setup_margin 15 -repair_tns 100
   repair_timing -hold -hold_margin 12
   global_route -start_incremental
   detailed_placement

@@ -1,6 +1,6 @@
 set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
 set platform_dir $flow_home/platforms/asap7
-set build_dir build/dbf
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/dbf"}]
 
 # BUMPS
 set bump_pitch 50.0
@@ -64,4 +64,25 @@ proc router_markers {report} {
     return 0
   }
   return [llength [regexp -all -inline -line {^\s*violation type:} [exec cat $report]]]
+}
+
+# CLOCK DRIVER ON A SET OF CLOCK PINS
+# Makes an instance of master at x y (database units), ties its inputs as connections
+# says (pin and net name), and moves the pins onto a new clock net from its output.
+proc add_clock_driver {master name output net_name connections pins x y} {
+  set block [ord::get_db_block]
+  set driver [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $driver setLocation $x $y
+  $driver setPlacementStatus PLACED
+  foreach {term net} $connections {
+    [$driver findITerm $term] connect [$block findNet $net]
+  }
+  set branch [odb::dbNet_create $block $net_name]
+  $branch setSigType CLOCK
+  [$driver findITerm $output] connect $branch
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $branch
+  }
+  return $driver
 }
