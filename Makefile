@@ -1,12 +1,13 @@
 FLOW_HOME ?= /opt/orfs/flow
 THREADS ?= 4
 
-BUILD := build/dbf
+BUILD ?= build/dbf
 ORFS_WORK := $(abspath build/orfs)
 ORFS_RESULTS := $(ORFS_WORK)/results/asap7/dbf/base
 ORFS_REPORTS := $(ORFS_WORK)/reports/asap7/dbf/base
 
 export FLOW_HOME THREADS
+export BUILD_DIR := $(BUILD)
 
 RTL := rtl/dbf_pkg.sv $(filter-out rtl/dbf_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SETUP := flow/setup.tcl
@@ -25,9 +26,9 @@ SYNTH_RUN := $(ORFS) clean_synth && $(ORFS) synth \
   && cp $(ORFS_RESULTS)/1_synth.sdc $(BUILD)/1_synth.sdc \
   && cp $(ORFS_REPORTS)/synth_stat.txt $(BUILD)/reports/synth_stat.txt
 
-.PHONY: all synth floorplan scan pdn place stitch placed cts grt route extract eco finish signoff ir-floorplan check-floorplan \
+.PHONY: all synth floorplan scan pdn place stitch placed cts grt route extract eco eco2 finish signoff ir-floorplan check-floorplan \
   check-floorplan-fails scan-shift scan-shift-fails four-state four-state-fails module-equiv module-equiv-fails \
-  own-checks ci clean
+  own-checks clock-report ci clean
 
 all: placed
 
@@ -78,26 +79,34 @@ route: grt
 	  ROUTE_STEP=detail $(STAGE) 5_2_route $(BUILD)/5_route.odb $(OPENROAD) flow/route.tcl
 
 # ECO
-# The last violations are fixed on the routed database, from its own extraction.
+# The last violations are fixed on the routed database, from its own extraction. A
+# second round repairs what the first one's new wires show, and fails on any miss left.
 extract: route
 	@STAGE_INPUTS="$(BUILD)/5_route.odb $(SETUP) flow/extract.tcl" \
 	  $(STAGE) 6_0_extract $(BUILD)/5_route.spef $(OPENROAD) flow/extract.tcl
 
 eco: extract
-	@STAGE_INPUTS="$(BUILD)/5_route.odb $(BUILD)/5_route.spef constraints/func.sdc constraints/shift.sdc $(SETUP) flow/eco.tcl" \
-	  $(STAGE) 6_1_eco $(BUILD)/6_1_eco_route.odb $(OPENROAD) flow/eco.tcl
+	@STAGE_INPUTS="$(BUILD)/5_route.odb $(BUILD)/5_route.spef constraints/func.sdc constraints/shift.sdc $(SETUP) flow/eco.tcl flow/report_timing.tcl" \
+	  ECO_ROUND=1 $(STAGE) 6_1_eco $(BUILD)/6_1_eco_route.odb $(OPENROAD) flow/eco.tcl
+
+eco2: eco
+	@STAGE_INPUTS="$(BUILD)/6_1_eco_route.odb $(BUILD)/6_1_eco_route.spef constraints/func.sdc constraints/shift.sdc $(SETUP) flow/eco.tcl flow/report_timing.tcl" \
+	  ECO_ROUND=2 $(STAGE) 6_2_eco $(BUILD)/6_2_eco_route.odb $(OPENROAD) flow/eco.tcl
 
 # FINISHING
-finish: eco
-	@STAGE_INPUTS="$(BUILD)/6_1_eco_route.odb constraints/func.sdc $(SETUP) flow/finish.tcl" \
+finish: eco2
+	@STAGE_INPUTS="$(BUILD)/6_2_eco_route.odb constraints/func.sdc $(SETUP) flow/finish.tcl" \
 	  $(STAGE) 6_final $(BUILD)/final.gds $(OPENROAD) flow/finish.tcl
 
 # SIGN-OFF
 # The project's own checks and the sign-off command both run, whichever fails.
-signoff: finish
+# The hand-off views come first, since the sign-off holds the committed ones equal to
+# them, and the IR part of the hand-off comes from the sign-off's own power run.
+signoff: handoff
 	@$(MAKE) --no-print-directory own-checks; own=$$?; \
 	signoff run signoff/dbf.toml -j 8 --out build/signoff/dbf; judged=$$?; \
-	test $$own -eq 0 -a $$judged -eq 0
+	$(MAKE) --no-print-directory handoff-power; power=$$?; \
+	test $$own -eq 0 -a $$judged -eq 0 -a $$power -eq 0
 
 # ANALYSIS
 # IR_DB may name a later database of the same flow, built beforehand.
@@ -107,6 +116,10 @@ export IR_DB
 ir-floorplan: pdn
 	@STAGE_INPUTS="$(IR_DB) constraints/func.sdc signoff/dbf.limits.toml $(SETUP) flow/ir_floorplan.tcl" \
 	  $(STAGE) ir_floorplan $(BUILD)/reports/ir_floorplan.rpt $(OPENROAD) flow/ir_floorplan.tcl
+
+# Insertion delay and skew of each clock, by mode and corner, on the final layout.
+clock-report:
+	$(OPENROAD) scripts/clock_report.tcl
 
 # PROJECT CHECKS
 CHECK_DB ?= $(BUILD)/3_3_placed.odb
@@ -172,14 +185,112 @@ four-state-fails:
 
 own-checks:
 	@failed=""; \
-	for target in check-floorplan scan-shift four-state module-equiv; do \
+	for target in check-floorplan scan-shift four-state module-equiv handoff-check handoff-check-fails clock-report; do \
 	  $(MAKE) --no-print-directory $$target FOUR_STATE_NETLIST=$(NETLIST) || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks: failed$$failed"; exit 1; fi; \
-	echo "own checks: check-floorplan, scan-shift, four-state and module-equiv passed on $(NETLIST)"
+	echo "own checks: check-floorplan, scan-shift, four-state, module-equiv, the hand-off harness and the clock report passed on $(NETLIST)"
 
 ci:
 	scripts/ci.sh
 
 clean:
 	rm -rf $(BUILD) build/orfs
+
+# HAND-OFF
+# Views of the block for the chip, from the final layout and the signed-off SDC.
+# Each timing view is written in a session of its own with one corner loaded.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_VIEWS := func:SS func:TT func:FF shift:SS shift:FF
+HANDOFF_OPENROAD := openroad -no_init -no_splash -threads 4 -exit
+SIGNOFF_OUT ?= build/signoff/dbf
+HARNESS := $(HANDOFF)/check
+HARNESS_TOLERANCE := 5
+
+.PHONY: handoff handoff-power handoff-check handoff-check-fails
+
+handoff: finish
+	mkdir -p $(HANDOFF)/work $(HANDOFF)/logs
+	cp $(BUILD)/final.gds $(HANDOFF)/dbf.gds
+	cp $(BUILD)/final.v $(HANDOFF)/dbf.v
+	cp $(BUILD)/final_power.v $(HANDOFF)/dbf_power.v
+	for mode in func shift; do \
+	  { echo "# Copied from constraints/$$mode.sdc by make handoff"; cat constraints/$$mode.sdc; } > $(HANDOFF)/dbf_$$mode.sdc; \
+	  sed '/^[[:space:]]*set_driving_cell/d' constraints/$$mode.sdc > $(HANDOFF)/work/$$mode.sdc; \
+	done
+	HANDOFF_ODB=$(BUILD)/final.odb HANDOFF_LEF=$(HANDOFF)/dbf.lef HANDOFF_PINS=$(HANDOFF)/dbf_pins.txt \
+	  openroad -python -no_splash -threads 4 scripts/handoff_lef.py
+	HANDOFF_BUILD=$(BUILD) $(HANDOFF_OPENROAD) flow/handoff_extract.tcl > $(HANDOFF)/logs/extract.log 2>&1 || \
+	  { tail -5 $(HANDOFF)/logs/extract.log; exit 1; }
+	for view in $(HANDOFF_VIEWS); do \
+	  mode=$${view%:*}; corner=$${view#*:}; log=$(HANDOFF)/logs/timing_$${mode}_$$corner.log; \
+	  HANDOFF_BUILD=$(BUILD) HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
+	    $(HANDOFF_OPENROAD) flow/handoff_timing.tcl > $$log 2>&1 || { grep -v STA-1212 $$log | tail -5; exit 1; }; \
+	  tail -1 $$log; \
+	done
+	python3 scripts/handoff_liberty.py $(HANDOFF)/work $(HANDOFF) $(HANDOFF_VIEWS)
+
+# The virus activity and the IR report come from the sign-off run on this layout.
+handoff-power:
+	@test -d $(SIGNOFF_OUT)/power -a -d $(SIGNOFF_OUT)/ir || \
+	  { echo "handoff: no sign-off power and IR run in $(SIGNOFF_OUT), run the sign-off on this layout first"; exit 1; }
+	mkdir -p $(HANDOFF)
+	python3 scripts/handoff_ir.py $(SIGNOFF_OUT) $(HANDOFF) signoff/dbf.limits.toml
+
+# The chip harness reads the views into a top of its own and times every port at SS
+# (setup) and FF (hold), against the flat netlist with its SPEF under the same SDC.
+HARNESS_ABSTRACT = HARNESS_SIDE=abstract HARNESS_TECH_LEF=$(HARNESS)/tech_overlap.lef HARNESS_WORK=$(HARNESS) \
+  HARNESS_PINS=$(HANDOFF)/dbf_pins.txt HARNESS_ARRIVAL=$(HANDOFF)/dbf_clock_arrival.txt
+
+$(HARNESS)/flat_%.tsv: $(BUILD)/final.v $(HANDOFF)/dbf_rc_slow.spef $(HANDOFF)/dbf_rc_fast.spef constraints/func.sdc scripts/chip_harness.tcl
+	mkdir -p $(HARNESS)
+	HARNESS_SIDE=flat HARNESS_CORNER=$* HARNESS_NETLIST=$(BUILD)/final.v HARNESS_OUT=$@ \
+	  HARNESS_SPEF=$(HANDOFF)/dbf_rc_$(if $(filter FF,$*),fast,slow).spef \
+	  $(HANDOFF_OPENROAD) scripts/chip_harness.tcl > $(HARNESS)/flat_$*.log 2>&1 || { rm -f $@; tail -5 $(HARNESS)/flat_$*.log; exit 1; }
+
+$(HARNESS)/tech_overlap.lef: $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+	mkdir -p $(HARNESS)
+	sed -e 's/^#LAYER OVERLAP/LAYER OVERLAP/' -e 's/^#  TYPE OVERLAP ;/  TYPE OVERLAP ;/' -e 's/^#END OVERLAP/END OVERLAP/' $< > $@
+	grep -q '^LAYER OVERLAP' $@
+
+handoff-check: $(HARNESS)/flat_SS.tsv $(HARNESS)/flat_FF.tsv $(HARNESS)/tech_overlap.lef
+	for corner in SS FF; do \
+	  $(HARNESS_ABSTRACT) HARNESS_CORNER=$$corner HARNESS_LEF=$(HANDOFF)/dbf.lef HARNESS_LIB=$(HANDOFF)/dbf_func_$$corner.lib \
+	    HARNESS_OUT=$(HARNESS)/abstract_$$corner.tsv $(HANDOFF_OPENROAD) scripts/chip_harness.tcl \
+	    > $(HARNESS)/abstract_$$corner.log 2>&1 || { tail -5 $(HARNESS)/abstract_$$corner.log; exit 1; }; \
+	done
+	python3 scripts/chip_harness.py --tolerance $(HARNESS_TOLERANCE) --table $(HARNESS)/ports.txt \
+	  SS:setup:$(HARNESS)/flat_SS.tsv:$(HARNESS)/abstract_SS.tsv FF:hold:$(HARNESS)/flat_FF.tsv:$(HARNESS)/abstract_FF.tsv
+
+# A view with the setup arc of s_axis_tdata[5] removed must fail on that port, and a
+# LEF with ring_out_valid moved onto the notch edge must fail on that pin.
+HARNESS_BAD := $(HARNESS)/bad
+
+handoff-check-fails: $(HARNESS)/flat_SS.tsv $(HARNESS)/tech_overlap.lef
+	mkdir -p $(HARNESS_BAD)
+	python3 tests/cases/handoff_break_view.py drop-arc $(HANDOFF)/dbf_func_SS.lib 's_axis_tdata[5]' $(HARNESS_BAD)/dbf_func_SS.lib
+	$(HARNESS_ABSTRACT) HARNESS_CORNER=SS HARNESS_LEF=$(HANDOFF)/dbf.lef HARNESS_LIB=$(HARNESS_BAD)/dbf_func_SS.lib \
+	  HARNESS_OUT=$(HARNESS_BAD)/no_arc.tsv $(HANDOFF_OPENROAD) scripts/chip_harness.tcl > $(HARNESS_BAD)/no_arc_sta.log 2>&1
+	python3 scripts/chip_harness.py SS:setup:$(HARNESS)/flat_SS.tsv:$(HARNESS_BAD)/no_arc.tsv > $(HARNESS_BAD)/no_arc.log; test $$? -eq 1
+	grep -q '^FAIL s_axis_tdata\[5\] setup SS: flat [0-9.]* ps, abstract None ps' $(HARNESS_BAD)/no_arc.log
+	python3 tests/cases/handoff_break_view.py notch-pin $(HANDOFF)/dbf.lef ring_out_valid $(HARNESS_BAD)/dbf.lef
+	$(HARNESS_ABSTRACT) HARNESS_CORNER=SS HARNESS_LEF=$(HARNESS_BAD)/dbf.lef HARNESS_LIB=$(HANDOFF)/dbf_func_SS.lib \
+	  HARNESS_OUT=$(HARNESS_BAD)/notch_pin.tsv $(HANDOFF_OPENROAD) scripts/chip_harness.tcl > $(HARNESS_BAD)/notch_pin_sta.log 2>&1
+	python3 scripts/chip_harness.py SS:setup:$(HARNESS)/flat_SS.tsv:$(HARNESS_BAD)/notch_pin.tsv > $(HARNESS_BAD)/notch_pin.log; test $$? -eq 1
+	grep -q '^FAIL lef pin ring_out_valid lies on the notch edge' $(HARNESS_BAD)/notch_pin.log
+
+# PICTURES
+# The pictures are always redrawn, so that a BUILD from another run never leaves stale ones.
+PICTURES_DIR ?= runs
+PYTHON_EXE ?= python3
+
+.PHONY: pictures
+
+$(BUILD)/clock_tree.txt: $(BUILD)/final.odb scripts/clock_tree_dump.tcl
+	CLOCK_DB=$< CLOCK_DUMP=$@ $(OPENROAD) scripts/clock_tree_dump.tcl > /dev/null
+
+pictures: $(BUILD)/final.gds $(BUILD)/final.def $(BUILD)/clock_tree.txt
+	mkdir -p $(PICTURES_DIR)
+	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/final.gds $(PICTURES_DIR)/dbf_layout.png 1200
+	$(PYTHON_EXE) scripts/layout_picture.py --overview $(BUILD)/final.def $(PICTURES_DIR)/dbf_overview.png 800
+	$(PYTHON_EXE) scripts/clock_tree_picture.py $(BUILD)/clock_tree.txt $(PICTURES_DIR)/dbf_clock_tree.png 1200

@@ -1,11 +1,18 @@
 source flow/setup.tcl
-read_design $build_dir/5_route.odb
+
+# Each round starts from the routed database before it and that database's own
+# extraction, and ends with an extraction of what it routed, so that the next round
+# and the report below see the new wires.
+set round $::env(ECO_ROUND)
+set start [dict get {1 5_route 2 6_1_eco_route} $round]
+set result [dict get {1 6_1_eco_route 2 6_2_eco_route} $round]
+read_design $build_dir/$start.odb
 set block [ord::get_db_block]
 
 set ::clock_tree_built 1
 source constraints/func.sdc
 foreach corner {ss ff tt} {
-  read_spef -corner $corner $build_dir/5_route.spef
+  read_spef -corner $corner $build_dir/$start.spef
 }
 set_routing_layers -signal M2-M7 -clock M4-M7
 
@@ -19,11 +26,12 @@ global_route -start_incremental
 
 # CLOCK PIN SLEW
 # A leaf whose registers lie far apart can slow the edge at its far pins beyond the
-# 60 ps limit at TT (run 09). Register clock pins above 57 ps there move to a buffer of
+# 60 ps limit at TT (run 09). Register clock pins above 54 ps there move to a buffer of
 # their own, placed among them, before the hold repair below sees the new arrivals.
-proc typical_slew {pin} {
-  array set keys {-scenes tt}
-  set scenes [sta::parse_scenes_or_all keys]
+array set typical {-scenes tt}
+set typical_scenes [sta::parse_scenes_or_all typical]
+
+proc typical_slew {pin scenes} {
   set worst 0.0
   foreach vertex [$pin vertices] {
     foreach edge {rise fall} {
@@ -33,14 +41,13 @@ proc typical_slew {pin} {
   return $worst
 }
 
-set slew_limit 57.0
+set slew_limit 54.0
 set slow_pins {}
 foreach pin [get_pins -hierarchical */CLK] {
-  if {[get_property $pin slew_max] < $slew_limit || [typical_slew $pin] < $slew_limit} continue
+  if {[get_property $pin slew_max] < $slew_limit || [typical_slew $pin $typical_scenes] < $slew_limit} continue
   set iterm [sta::sta_to_db_pin $pin]
   dict lappend slow_pins [[$iterm getNet] getName] $iterm
 }
-set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set index 0
 dict for {net_name iterms} $slow_pins {
   set x 0
@@ -49,30 +56,22 @@ dict for {net_name iterms} $slow_pins {
     lassign [[$iterm getInst] getLocation] inst_x inst_y
     incr x $inst_x
     incr y $inst_y
+    puts "eco: [[$iterm getInst] getName] clock on clock_slew_buffer_${round}_$index from $net_name"
   }
-  set buffer [odb::dbInst_create $block $buffer_master clock_slew_buffer_$index]
-  set branch [odb::dbNet_create $block clock_slew_$index]
-  $branch setSigType CLOCK
-  $buffer setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect [$block findNet $net_name]
-  [$buffer findITerm Y] connect $branch
-  foreach iterm $iterms {
-    $iterm disconnect
-    $iterm connect $branch
-    puts "eco: [[$iterm getInst] getName] clock on clock_slew_buffer_$index from $net_name"
-  }
+  add_clock_driver BUFx4_ASAP7_75t_L clock_slew_buffer_${round}_$index Y clock_slew_${round}_$index \
+    [list A $net_name] $iterms [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
   incr index
 }
 global_connect
 
-# ELECTRICAL AND HOLD REPAIR
+# ELECTRICAL AND TIMING REPAIR
 # Timing comes from the routed wires' own extraction, with the derates of sign-off, and
 # its hold slack equalled sign-off's to the picosecond (run 07). The stage therefore
 # repairs only what sign-off would fail, because every edit costs a whole detailed route.
 # As in the earlier stages, shift mode leaves scan_en free so that the links behind
 # clock gates are timed.
 repair_design
+repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 0
 source constraints/shift.sdc
 unset_case_analysis [get_ports {scan_en test_mode}]
@@ -119,11 +118,11 @@ if {[llength $changed] > 0} {
     }
   }
 }
-puts "eco: [llength $changed] cells changed, $rerouted nets routed again"
+puts "eco: round $round, [llength $changed] cells changed, $rerouted nets routed again"
 global_route -end_incremental
 
 # ROUTE
-set drc_report $build_dir/reports/6_1_eco_drc.rpt
+set drc_report $build_dir/reports/${result}_drc.rpt
 file delete $drc_report
 if {$rerouted > 0} {
   detailed_route -output_drc $drc_report -verbose 1
@@ -133,7 +132,46 @@ if {![design_is_routed -verbose]} {
 }
 set markers [router_markers $drc_report]
 puts "eco: $markers router DRC markers"
-write_db $build_dir/6_1_eco_route.odb
+write_db $build_dir/$result.odb
 if {$markers > 0} {
   error "the ECO route left $markers DRC markers"
+}
+
+# EXTRACTION
+# Extraction rewrites the wires in memory, so nothing is written to the database after it.
+if {$rerouted > 0} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/$result.spef
+} else {
+  file copy -force $build_dir/$start.spef $build_dir/$result.spef
+}
+
+# REPORT
+# The last round must leave no miss on its own wires: setup and hold in func, and hold
+# in shift, timed as the shift repair above times it.
+source constraints/func.sdc
+foreach corner {ss ff tt} {
+  read_spef -corner $corner $build_dir/$result.spef
+}
+set stage ${result}
+source flow/report_timing.tcl
+set misses {}
+foreach mode {func shift} {
+  source constraints/$mode.sdc
+  if {$mode eq "shift"} {
+    unset_case_analysis [get_ports {scan_en test_mode}]
+  }
+  foreach corner [sta::scenes] {
+    set hold [sta::worst_slack -scene $corner -min]
+    set setup [expr {$mode eq "func" ? [sta::worst_slack -scene $corner -max] : 0.0}]
+    puts [format "eco: round %d, %s at %s: hold %.1f ps%s" $round $mode $corner $hold \
+      [expr {$mode eq "func" ? [format ", setup %.1f ps" $setup] : ""}]]
+    if {$hold < 0 || $setup < 0} {
+      lappend misses "$mode/$corner"
+    }
+  }
+}
+if {$round == 2 && [llength $misses] > 0} {
+  error "the ECO rounds leave timing misses in $misses"
 }

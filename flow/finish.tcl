@@ -1,5 +1,5 @@
 source flow/setup.tcl
-read_design $build_dir/6_1_eco_route.odb
+read_design $build_dir/6_2_eco_route.odb
 
 # FILL
 # The filler matches each gap to the threshold voltage of its neighbours, so every
