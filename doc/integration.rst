@@ -1,43 +1,253 @@
 Integration notes
 =================
 
-These notes are for the chip team that places Dragonet-DBF in the headset SoC. The block is one hard macro with its own power grid up to M9, fed from the bump array above it. Ports, packets and registers are in the Dragonet-DBF interface note, and behaviour in the specification.
+Dragonet-DBF goes into the headset SoC as one hard block. It is an L-shaped macro in ASAP7 with its own power grid up to M9, fed from the bump array above it. The chip connects it through the pixel stream from the time-of-flight engine, the valid-only stream to the registration block, the register ring, two resets and the scan ports. Ports, packets and registers are in the Dragonet-DBF interface note, and behaviour in the Dragonet-DBF specification.
 
-Latency
--------
+Every figure that comes from layout or simulation is collected in the table under Figures at the end. All of them come from run 10 (commit 031726c), whose record is Run 10: ECO round for the clock-pin slew. A later closure run changes that table and nothing else. Rules and sizes that the specification derives are quoted without a run.
 
-The registration block counts cycles, so the output cycle of every pixel is fixed. For a stream that keeps the frame rules, the output of pixel (r, c) is valid 19 cycles after the cycle that accepted the last pixel of its window, (r+2, c+2). The last two columns of each line leave 20 and 21 cycles after the line's last pixel was accepted.
+Hand-off views
+--------------
 
-The bottom two rows of a frame are the one departure from the 32-cycle clause of the requirements. All three of the last output rows complete during the frame's last input line, and one pixel per cycle can carry only one of them. These rows leave at fixed offsets instead: with T the cycle in which the frame's last pixel is forwarded (the cycle after its acceptance when the input has no backlog), row H-2 leaves in cycle T+21+c and row H-1 in cycle T+21+W+c.
+``make handoff`` builds the views from the last layout and its sign-off run and writes them to ``build/dbf/handoff/``. The small text views are also committed under ``views/``. The sign-off ``rebuilt`` check compares each committed view with the one just built and allows Liberty figures to differ by 1% or 0.5 ps. Only the views that the ``[[rebuilt]]`` entries of the sign-off configuration name are held equal, so a committed view that is missing there can go stale.
 
-Streams
--------
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
 
-- s_axis_tready comes from a register and may fall for one cycle after any stop. A source that keeps s_axis_tvalid high sees one pixel taken per cycle within a frame and across frames of the same or greater width.
-- A narrower next frame waits about 2(W - W') cycles in all while the previous frame drains.
-- START stops the stream after the current frame for about 2,600 cycles plus the drain.
-- m_axis has no ready. The receiver must take every valid cycle.
+   * - View
+     - Contents
+   * - Layout
+     - GDS of the final layout. The eight SRAMs are the cell ``fakeram_256x64`` without shapes (as in run 10), and the chip merges the memory layout when it streams out.
+   * - Abstract
+     - LEF macro of the bounding box. The L is drawn as an OVERLAP shape, so the chip can place into the notch, and no obstruction lies in the notch. Signal pins and the M9 supply pins are as in the layout.
+   * - Timing
+     - Liberty of the func mode at SS, TT and FF and of the shift mode at SS and FF.
+   * - Netlists
+     - The final netlist with scan chains and BIST, which the gate-level runs use, and the same netlist with supply pins.
+   * - Parasitics
+     - SPEF at the slow and the fast RC corner.
+   * - Constraints
+     - The SDC of each mode, func and shift.
+   * - Pin order
+     - A text list of the pins along each edge, in the order that ``flow/pin_order.tcl`` sets.
+   * - Power
+     - The switching activity of the virus workload (bench ``test=workload``) with the static IR drop report of each rail.
+
+Paths through the SRAMs rest on the memory's typical Liberty view, derated by 10% at every corner, so the SS and FF views are estimates for those paths. The same holds for every power and IR figure below, because the SRAM view has no power of its own and each SRAM is counted at 2.5 mW.
+
+Outline and pins
+----------------
+
+The block is the L of the specification (Outline and utilization): a 214.8 x 134.25 um bounding box with the north-east corner above x = 128.844 um and y = 73.71 um left out for the sensor-interface receiver. Coordinates here are for the block as drawn, from the south-west corner of the box. Nothing of the block lies in the notch on any layer.
+
+==========================  =====  ======================================================================
+Edge                        Layer  Pins, in order
+==========================  =====  ======================================================================
+west                        M4     clk, rst_n, s_axis_tvalid, s_axis_tuser, s_axis_tlast, s_axis_tready,
+                                   s_axis_tdata[0] to [31]
+south, first group          M5     m_axis_tvalid, m_axis_tuser, m_axis_tlast, m_axis_tdata[0] to [15]
+south, second group         M5     scan_en, test_mode, scan_in[0] to [7], scan_out[0] to [7]
+north, west of the notch    M5     ring_clk, ring_rst_n, ring_in_valid, ring_in_data[0] to [31],
+                                   ring_out_valid, ring_out_data[0] to [31]
+==========================  =====  ======================================================================
+
+West pins run south to north and the others west to east. There are no pins on the two notch edges or on the east end of the south strip. The spans of each group are in the Figures table.
+
+Power
+-----
+
+Supply comes only from bumps. The block expects the chip's VDD and VSS bumps on a 50 um grid whose first bump sits at (25, 25) um from the box's south-west corner, with VDD where the column and row indices have an even sum. The chip must place the block so that its bump grid falls on these positions with this polarity. Ten bumps land on the block, five per rail. The two grid positions over the notch, (175, 75) and (175, 125), are not the block's.
+
+=====  ======================================================
+Rail   Bump centres (um)
+=====  ======================================================
+VDD    (25, 25), (125, 25), (75, 75), (25, 125), (125, 125)
+VSS    (75, 25), (175, 25), (25, 75), (125, 75), (75, 125)
+=====  ======================================================
+
+Each bump lands on a 16 x 16 um area of M9. The block's M9 straps run north to south with VDD and VSS alternating, and the supply pins are the pieces of strap under each landing. M8 carries wide horizontal straps under M9, and the grid goes down through M7, M6 and M5 to the M1 and M2 followpins. Each SRAM joins its M4 supply pins to M5 straps. Strap sizes are in the Figures table.
+
+Sign-off computes static drop with ideal sources every 4 um along the M9 straps under each landing, as listed in the ``[power]`` sources of the sign-off configuration, so the drop of the bumps, the package and anything else the chip adds before the landings comes on top of the block's figures. The requirement is 3% at 1.25 times the virus power. Drop is linear in current, so the block's figures scale by 1.25 to that point, and what remains of the 3% is the chip's share if the requirement covers the whole path. Both are in the Figures table, and both are estimates for the reason given under Hand-off views.
 
 Clocks and resets
 -----------------
 
-- clk is 1.125 GHz and ring_clk 100 MHz, with no phase relation. Both roots are pins (clk on the west edge, ring_clk on the north edge).
-- Both resets are asynchronous, active low, and at least four cycles of their own clock long with the clock running. Either may be applied alone.
-- In scan shift, test_mode and scan_en are high and both clocks run at 10 ns.
+``clk`` runs at 889 ps (1.125 GHz) and ``ring_clk`` at 10 ns (100 MHz). The two clocks have no phase relation. Each root is a pin (clk on the west edge, ring_clk on the north edge) and feeds the block's own tree, so the chip delivers each clock to its pin only. The views carry 27 ps of setup and 8 ps of hold uncertainty on both clocks. The insertion delay from each pin to the registers is in the Figures table.
+
+Both resets are asynchronous and active low. Each domain has its own synchronizer in ``dbf_reset_sync``, so the chip needs none.
+
+- Each reset must stay low for at least four cycles of its own clock, with that clock running. Either reset may be applied alone.
+- rst_n closes s_axis_tready and m_axis_tvalid from the first clk edge that sees it low. A frame in flight is cut off, so the registration block can receive a partial frame before the reset.
+- After the first clk edge R that samples rst_n high, s_axis_tready rises at edge R+2 and the first transfer is taken at edge R+3.
+- After the first ring_clk edge R that samples ring_rst_n high, the node answers packets from edge R+2. STATUS shows BUSY and BIST_BUSY for its first two answers.
+- The reset wires are timed by a maximum delay of 889 ps from the pin, with no removal check.
+- In scan shift, test_mode holds both synchronized resets inactive.
 
 Port timing
 -----------
 
-Budgets count from the mean clock arrival at the block's registers, as the views state.
+Budgets count from the mean clock arrival at the block's registers, as the views state. The outside figure is the time the chip may spend before an input reaches the pin or after an output leaves it, within one cycle of the port's clock. Every minimum is 0 ps.
 
-===============  ========  ========  ==============================
-Ports            Clock     Outside   Note
-===============  ========  ========  ==============================
-s_axis_* inputs  clk       360 ps    adjacent time-of-flight engine
-s_axis_tready    clk       360 ps    same engine
-m_axis_*         clk       440 ps    farther registration block
-ring_*           ring_clk  5,000 ps
-all, shift mode  both      5,000 ps
-===============  ========  ========  ==============================
+===========================================  ==========  ========  ======================================
+Ports                                        Clock       Outside   Note
+===========================================  ==========  ========  ======================================
+s_axis_tvalid, s_axis_tuser, s_axis_tlast,   clk         360 ps    adjacent time-of-flight engine
+s_axis_tdata
+s_axis_tready                                clk         360 ps    same engine
+m_axis_*                                     clk         440 ps    farther registration block
+ring_in_*, ring_out_*                        ring_clk    5,000 ps
+scan_en, test_mode, scan_in[0] to [6]        clk         360 ps    func mode
+scan_out[0] to [6]                           clk         440 ps    func mode
+scan_in[7]                                   ring_clk    360 ps    func mode
+scan_out[7]                                  ring_clk    440 ps    func mode
+every port, shift mode                       clk or      5,000 ps  both clocks at 10 ns
+                                             ring_clk
+===========================================  ==========  ========  ======================================
 
-Every input is timed with a BUFx2_ASAP7_75t_R driver and every output with a 10 fF load.
+Every input is timed with a BUFx2_ASAP7_75t_R driver and every output with a 10 fF load. The slack left inside the block at each budget is in the Figures table.
+
+Streams and latency
+-------------------
+
+- s_axis_tready comes from a register and may fall for one cycle after any stop. A source that keeps s_axis_tvalid high sees one pixel taken per cycle within a frame and across frames of the same or greater width.
+- A narrower next frame waits about 2(W - W') cycles in all while the previous frame drains.
+- START stops the stream after the current frame for the BIST run (see Memory BIST below).
+- m_axis has no ready. The registration block must take every valid cycle.
+
+The registration block counts cycles, so the cycle of every output pixel is fixed. With A the cycle that accepts the last pixel of a window and no backlog at the input, the rows below H-2 leave L = 19 cycles after A, and the last two columns of a line one and two cycles later. The requirement allows 32, which leaves 13 cycles for later timing fixes.
+
+The bottom two rows of a frame are the block's one departure from the 32-cycle clause. All three of the last output rows complete during the frame's last input line, and one pixel per cycle can carry only one of them. These rows leave at fixed cycles counted from T, the cycle that forwards the frame's last pixel (the cycle after its acceptance when the input has no backlog):
+
+====================  ====================  =================================================
+Output pixel (r, c)   Valid in cycle        Cycles after A, with no bubbles in the last line
+====================  ====================  =================================================
+r <= H-3, c <= W-3    A + 19                19
+r <= H-3, c = W-2     A + 20                20
+r <= H-3, c = W-1     A + 21                21
+r = H-2               T + 21 + c            W + 19, and W + 20, W + 21 for the last two columns
+r = H-1               T + 21 + W + c        2W + 19, and 2W + 20, 2W + 21 for the last two columns
+====================  ====================  =================================================
+
+Bubbles in the frame's last line move T, and with it both bottom rows, later by the same number of cycles. The last pixel of a frame, (H-1, W-1), leaves at T + 2W + 20, which is 2,069 cycles (1.84 us) after the acceptance of the last input pixel at W = 1,024 and 1,301 cycles (1.16 us) at the default width of 640. The specification derives these cycles (Pipeline and latency, Output cycles), and the testbench checks the cycle of every output pixel in every run.
+
+Memory BIST
+-----------
+
+The chip runs BIST through the ring. A run tests all eight SRAMs at once with March C- over all 64 bits of every word, and any mismatch sets the fail bit of its bank for the rest of the run. At the end the filter domain loads the eight fail bits into a result register and raises its acknowledge, and the ring captures the result into BIST_RESULT when it sees the acknowledge rise. Bank k holds line slot k/2 (rounded down), columns 0 to 511 for even k and 512 to 1023 for odd k, and is the instance ``u_linebuf/g_bank[k].u_sram/u_ram`` of the netlist.
+
+1. Read STATUS (packet ``0x10000000``) until BIST_BUSY is 0. A START while BIST_BUSY is refused with RESP 2 and sets REFUSED.
+2. Write CONTROL with START (packet ``0x18010002``). The answer carries RESP 1, BIST_DONE clears and BIST_BUSY reads 1.
+3. The filter domain takes the request between frames. The current frame completes, s_axis_tready stays low through the drain and the run, and the stream then resumes on its own. When the take follows a frame at once, the testbench expects the stream back 2,580 to 2,620 cycles plus twice the frame width after that frame's last pixel.
+4. Read STATUS until BIST_DONE is 1. BIST_FAIL is the OR of the fail bits.
+5. Read BIST_RESULT (packet ``0x10070000``). Bit k set means that bank k failed.
+
+The run destroys the line buffer contents and leaves the tables and thresholds alone, so no COMMIT is needed before the next frame. A clk reset during the run loses it, and the held START runs it again. The interface note (Concurrent requests) lists the cases in which a reset near the end of a run loses the result or repeats the run.
+
+Scan
+----
+
+Every flip-flop except the reset synchronizer stages is a scan cell (SDFHx1), and the cells are stitched into eight chains after placement. Chain k runs from scan_in[k] to scan_out[k]. Chains 0 to 6 are clocked by clk and chain 7 by ring_clk, and no chain crosses between the clocks, so the block has no lockup latches. The chain lengths are in the Figures table.
+
+- Shift: test_mode and scan_en are high, both clocks run at 10 ns, and each chain shifts one bit per rising edge of its own clock. test_mode holds both synchronized resets inactive, so the levels of rst_n and ring_rst_n do not matter during shift.
+- Every clock gate has scan_en as its test enable, so all gated clocks run during shift.
+- The scan cells have only an inverted output. Each stage inverts, so scan_out[k] shows the bit shifted in, inverted once more when the chain has an odd number of cells.
+- The stitch stage writes the order of every chain, with the inversion at each cell, to ``scan_chains.txt`` beside the netlist in the build directory.
+- Functional mode needs test_mode and scan_en low. Capture with scan_en low and test_mode high is not a mode of the views, which time shift at 10 ns and functional operation with test_mode low.
+
+Restrictions
+------------
+
+- No chip wiring over the L on M1 to M7. The block's signals use M2 to M7 over its whole area.
+- M8 and M9 over the L carry the block's grid, and the chip's connections there are its bumps on the M9 supply pins.
+- The notch is free for the chip on every layer, and no block pin faces it.
+- test_mode and scan_en must be low in functional operation.
+- Both clocks must run while their resets are low.
+- The chip must not expect backpressure on m_axis or the ring.
+
+Figures
+-------
+
+Every figure in this table comes from run 10 (commit 031726c) unless the row says otherwise. Power and IR drop are estimates, because the SRAM view is typical only and carries no power of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Figure
+     - Value
+     - Source
+   * - Sign-off
+     - not signed off. 25 checks pass. Slack fails on hold at FF on one scan link, and clocks only on a stale pending row. The rtl item is open, with ``make module-equiv`` standing in.
+     - run 10
+   * - West pins (clk to s_axis_tdata[31]), pin centres
+     - x = 0, y from 78.78 to 89.87 um
+     - run 10 layout
+   * - South pins, m_axis
+     - y = 0, x from 86.46 to 106.81 um
+     - run 10 layout
+   * - South pins, scan and test
+     - y = 0, x from 118.72 to 139.02 um
+     - run 10 layout
+   * - North pins, ring
+     - y = 134.25 um, x from 98.36 to 127.50 um
+     - run 10 layout
+   * - Setup slack, clk at SS
+     - +16.5 ps
+     - run 10
+   * - Hold slack at FF
+     - -1.4 ps on one scan link (open)
+     - run 10
+   * - Clock insertion delay, clk (mean at registers)
+     - 365 ps at SS, 262 ps at TT, 206 ps at FF
+     - run 10
+   * - Clock insertion delay, ring_clk (mean at registers)
+     - 256 ps at SS, 183 ps at TT, 143 ps at FF
+     - run 10
+   * - Port skew, clk at SS
+     - 16.8 ps (limit 44.45 ps)
+     - run 10
+   * - Clock slew at TT
+     - 45.6 ps (limit 60 ps)
+     - run 10
+   * - Slack left at the port budgets, SS
+     - s_axis inputs +81 ps, s_axis_tready +332 ps, m_axis +161 ps, ring inputs +4,113 ps, ring outputs +4,828 ps
+     - run 10
+   * - Input hold slack at FF, 0 ps outside
+     - +8.4 ps (ring_in_valid), +15.9 ps (s_axis_tdata)
+     - run 10
+   * - Wire capacitance at SS and FF
+     - 42.18 pF at both, one set of RC rules for every corner
+     - run 10
+   * - M9 straps under the landings
+     - 1.6 um wide, VDD and VSS alternating every 2.7 um, two to four pieces per landing
+     - run 10 layout
+   * - Ideal sources in the IR run
+     - 51 points on VDD, 61 on VSS
+     - run 10
+   * - Power, virus workload at TT (0.70 V)
+     - 78.8 mW, about 113 mA per rail (estimate)
+     - run 10
+   * - Static IR drop at virus power (limit 2.4%)
+     - VDD 1.90% (13.3 mV), VSS 1.28% (8.95 mV) (estimate)
+     - run 10
+   * - Block drop at 1.25 times virus power
+     - VDD 2.38% (16.6 mV), VSS 1.60% (11.2 mV) (estimate)
+     - run 10, scaled
+   * - Chip's share of the 3% at 1.25 times virus power
+     - VDD 0.62% (4.4 mV), VSS 1.40% (9.8 mV) (estimate)
+     - run 10, scaled
+   * - Scan chains
+     - 844 cells in chain 0, 845 in each of chains 1 to 6, 761 in chain 7 (ring_clk). scan_out is inverted on chains 1 to 7.
+     - run 10
+   * - Scan shift on the final netlist
+     - all eight chains pass, 1,869 cycles at 10 ns
+     - run 10, ``make own-checks``
+   * - Throughput, 1,024 x 40 virus frame
+     - 1.0000 pixel per cycle
+     - run 10 bench
+   * - Latency L
+     - 19 cycles, every output cycle checked on the final netlist
+     - specification, run 10 gate-level runs
+   * - BIST stop, START during 64-wide frames
+     - 2,714 cycles from the take
+     - run 10 gate-level ``test=bist``

@@ -127,24 +127,143 @@ CONTROL reads as 0. A COMMIT with bad geometry sets GEOMETRY_ERROR even when it 
 
 Writes to the shadow registers are refused while BUSY. A refused write leaves every register as it was and sets REFUSED.
 
-Where requests meet
+Concurrent requests
 -------------------
 
-====================================  ======================================================================================================================================================================================================
-Case                                  Outcome
-====================================  ======================================================================================================================================================================================================
-Shadow write against a frame start    The filter reads the shadow only under the commit handshake. While BUSY, every shadow write and every COMMIT is refused, so the set being loaded cannot change.
-COMMIT while BUSY                     Refused (RESP 2, REFUSED). The set already taken is still applied in full. Software waits for BUSY to clear and commits again.
-COMMIT before a frame, or in a gap    Taken in any cycle between frames, so the set applies to the next frame that starts. PENDING falls once the set is taken. BUSY falls once the last stage has loaded, at once if the pipeline is empty.
-COMMIT during a frame                 Taken between the frame's last pixel and the next frame's first. The next frame is filtered entirely with the new set, and the frame in flight entirely with the old.
-START during traffic                  The current frame completes. After its last pixel s_axis_tready stays low through the drain and the run, about 2,600 cycles, then traffic resumes.
-START twice                           The second START is refused while BIST_BUSY.
-Reads of BIST_DONE right after START  BIST_DONE reads 0 from the START write until the new result has been handed back.
-Bank read against bank write          The line buffer's read wins. The write waits one cycle at most, and no write is lost.
-BIST against the stream               BIST runs only between frames with the stream stopped. Line buffer contents are lost, which the next frame never notices because its first two rows rewrite them.
-Reset of clk during a transfer        A transfer taken on the first edge of reset is discarded with everything else in flight. The ring domain keeps running.
-Reset of ring_clk during a packet     The packet is lost. The filter domain keeps running and completes a set that it had already taken.
-====================================  ======================================================================================================================================================================================================
+Two requests can meet on one register, one SRAM bank or one handshake. The table gives the outcome of every such case as the RTL decides it, the module and signal that decide it, and the testbench run that exercises it. Where the order is free, the row says so. R is the reset release edge defined under Resets below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 44 20 18
+
+   * - Case
+     - Outcome
+     - Decided in
+     - Test
+   * - Shadow write while BUSY
+     - Refused with RESP 2 and REFUSED set, and the register keeps its value. The filter domain reads the shadow only from the take to its last load, and BUSY covers that span, so the set being loaded cannot change.
+     - dbf_ring, shadow_refused from busy
+     - commit
+   * - COMMIT while BUSY
+     - Refused with RESP 2 and REFUSED set. The set already taken is still applied in full. Software waits for BUSY to clear and commits again.
+     - dbf_ring, commit_refused
+     - commit
+   * - COMMIT with bad geometry
+     - Refused, with GEOMETRY_ERROR and REFUSED set. GEOMETRY_ERROR is set even when BUSY refuses the COMMIT as well.
+     - dbf_ring, geometry_bad, geometry_error
+     - errors (geometry alone). With BUSY as well: none.
+   * - CLEAR in a write whose other action is refused
+     - The refusal wins. REFUSED stays set, GEOMETRY_ERROR stays set when the refused action is a COMMIT with bad geometry, and the answer is RESP 2.
+     - dbf_ring, refused, geometry_error
+     - errors sends COMMIT and CLEAR with bad geometry and checks RESP 2. STATUS is not read after that write.
+   * - COMMIT and START in one write
+     - Each action is taken or refused on its own, and the answer is RESP 2 if either is refused. The filter domain then meets both requests as in the row on COMMIT and BIST together.
+     - dbf_ring, commit_action, start_action
+     - none
+   * - START while BIST_BUSY
+     - Refused with RESP 2 and REFUSED set.
+     - dbf_ring, start_refused
+     - bist
+   * - STATUS read right after START, or during a run
+     - BIST_DONE and BIST_FAIL read 0 from the START write until the new result has been handed back. BIST_RESULT keeps the last captured result meanwhile.
+     - dbf_ring, bist_done and the status masks on bist_busy
+     - bist (every STATUS read checks the masks). BIST_RESULT read during a run: none.
+   * - Shadow write in the first ring cycle after BUSY falls
+     - Taken, and it waits for the next COMMIT. BUSY falls only after the filter domain has made its last load of the set and lowered its acknowledge, and three ring cycles later, so the write cannot reach the set in use.
+     - dbf_ctrl, commit_ack held while loading. dbf_ring, busy from commit_ack_sync and commit_settle.
+     - commit, apply
+   * - COMMIT before the first frame or in a gap
+     - Taken as soon as the synchronized request arrives, because the stream is between frames, so the set applies to the next frame that starts. PENDING falls once the set is taken. With the pipeline empty every stage loads in the take cycle, and BUSY falls about five ring cycles after the take.
+     - dbf_ctrl, take and apply_all
+     - commit
+   * - COMMIT during a frame
+     - Taken between the frame's last pixel and the next frame's first. The frame in flight is filtered entirely with the old set and the next frame entirely with the new one.
+     - dbf_ctrl, take from between_frames (dbf_axis_in, in_frame)
+     - commit, apply
+   * - COMMIT racing a frame boundary
+     - The order is free. The take can fall in any cycle between frames up to and including the cycle that forwards the next frame's first pixel. A request that passes the two-flop synchronizer by then applies to that frame, and a later one to the frame after. Either way each frame uses one set throughout.
+     - dbf_ctrl, take from commit_req_sync and between_frames
+     - commit (request arriving in each cycle from three before to three after the boundary, between frames and at a frame start, with both outcomes seen)
+   * - Take in the cycle that forwards a frame's first pixel
+     - The set applies to that pixel as well. The amplitude lookup reads the shadow table and shift while the load is made, and WIDTH and HEIGHT apply from the next cycle, where the input stage first uses them.
+     - dbf_amp_weight, lookup_table and lookup_shift. dbf_axis_in, width and height.
+     - commit, apply, random
+   * - Take while the previous frame is still in the pipeline
+     - The input side loads at the take. Each datapath stage loads as the new frame's first window passes it, or every stage loads at once if the pipeline empties before that window arrives.
+     - dbf_ctrl, staging, apply_all and marker. dbf_window, pipeline_empty.
+     - apply (both kinds), commit, random
+   * - Stream error in the take cycle
+     - The take clears the error bits, and a bit set in the same cycle is kept.
+     - dbf_axis_in, errors
+     - none
+   * - Next frame's rows 0 and 1 against the drain reads
+     - The guard holds pixel (1, c) of the next frame until cycle T+W+c and pixel (2, 0) until T+2W+1. The FIFO fills meanwhile and s_axis_tready falls.
+     - dbf_axis_in, guard_block from row1_open and row2_open
+     - backtoback, geometry, random, apply, errors
+   * - START racing a frame boundary
+     - START is taken only between frames, so a frame in progress completes first. The input stage stops in the take cycle, so a next frame's first pixel waiting at the FIFO head is held until the run ends. s_axis_tready stays low through the drain and the run, about 2,600 cycles, and traffic then resumes.
+     - dbf_ctrl, bist_take and stop. dbf_axis_in, forward.
+     - bist
+   * - START while the previous frame drains
+     - The run starts once the drain has finished, the pipeline is empty and the line buffer has no write or read in flight.
+     - dbf_ctrl, bist_start from pipeline_empty and linebuf_idle
+     - bist, bist_fault
+   * - COMMIT and BIST together (taken in one cycle, or COMMIT taken while the stream is stopped for BIST)
+     - Both are taken. The input side loads at the take, and the datapath loads all at once when the pipeline has emptied, before or during the run. The set applies to the first frame after the run, and BUSY can fall while BIST_BUSY is still high.
+     - dbf_ctrl, take, bist_take and apply_all
+     - none
+   * - BIST against the stream at the SRAMs
+     - Each bank's port belongs to BIST only while the run is active, and the stream is stopped with the line buffer idle before it starts, so no stream access meets a BIST access. The line buffer contents are lost, and the next frame's rows 0 and 1 rewrite them before any unmasked use.
+     - dbf_sram, port mux on bist_active. dbf_ctrl, stop_next.
+     - bist, bist_fault
+   * - Bank read against bank write
+     - The prefetch read wins. The write waits one cycle, which is always free, and no write is lost.
+     - dbf_linebuf, write_go
+     - every run with pixel traffic
+   * - Write to a word that a prefetch entry holds or is reading
+     - The written pair also goes into the entry. When a read returns into the same entry in that cycle, the written data wins, because the read was issued before the write.
+     - dbf_linebuf, snoop and capture
+     - every run with pixel traffic. Write and read return in one cycle: random, geometry, backtoback, vectors, apply.
+   * - rst_n during a pixel transfer
+     - A transfer taken on the first edge of reset enters the FIFO and is cleared with the logic one edge later. s_axis_tready is low from that edge.
+     - dbf_reset_sync, port_rst_n and logic_rst_n. dbf_axis_in, s_axis_tready.
+     - resets
+   * - rst_n during an output frame
+     - m_axis_tvalid is low from the first edge of reset, so the receiver sees the frame cut off. The next output frame starts at (0, 0) with m_axis_tuser.
+     - dbf_edge, m_axis_tvalid on port_rst_n
+     - resets
+   * - rst_n during the COMMIT handshake
+     - The acknowledge drops. With PENDING still high the filter domain takes the set again after the reset, and the second acknowledge reaches the ring within its three-cycle settle, so BUSY shows no gap. A set whose PENDING has already fallen is lost and must be committed again.
+     - dbf_ctrl, commit_ack and u_sync_commit. dbf_ring, commit_settle.
+     - resets (clk reset in each of 90 clk cycles after COMMIT, and after a take in a gap)
+   * - rst_n while a taken set waits for its staged loads
+     - Every active register returns to its default. If PENDING is still high, the filter domain takes the set again after the reset. Otherwise the set is lost and software commits again.
+     - dbf_ctrl, staging and settle. Active registers in dbf_amp_weight, dbf_weight and dbf_edge.
+     - none
+   * - rst_n during a BIST run
+     - The run is lost. START is still held, so the filter domain takes it again after the reset and runs it in full. The result register keeps its last value.
+     - dbf_ctrl, bist_stop, bist_run and bist_ack. dbf_bist, result (no reset).
+     - bist (clk reset 1,000 cycles into a run)
+   * - rst_n within about two ring cycles after the BIST acknowledge rises
+     - If the ring has not seen the acknowledge, the run is repeated as in the row above. If it has, it captures the result, clears START and sets BIST_DONE, while the filter domain may still see START after its reset and run again. The stream then stops for a second run that nobody requested, STATUS shows BIST_DONE without BIST_BUSY, and the second result replaces BIST_RESULT when it is handed back.
+     - dbf_ctrl, bist_take from bist_req_sync. dbf_ring, bist_ack_rise.
+     - none
+   * - ring_rst_n during a packet
+     - The packet is lost and ring_out_valid is low. The filter domain keeps running.
+     - dbf_ring, ring_out_valid
+     - resets
+   * - ring_rst_n during the COMMIT handshake or the loads
+     - PENDING clears. A set that the filter domain has taken is still loaded in full. BUSY stays high until the filter's acknowledge has fallen, because the acknowledge synchronizer resets to 1 and the filter holds its acknowledge for at least 32 clk cycles. A set not yet taken may or may not be applied, so software commits again.
+     - dbf_ring, commit_req and u_sync_commit_ack. dbf_ctrl, commit_held.
+     - resets (ring reset in each of ten ring cycles after COMMIT, and inside the load span)
+   * - ring_rst_n during a BIST run
+     - The run completes and START, BIST_DONE and BIST_RESULT clear. The result is captured only if the acknowledge rises after the ring has resampled it, at edge R+2 or later. A run whose acknowledge rises earlier is not captured: BIST_DONE and BIST_RESULT stay 0 and BIST_BUSY reads 0, so software sees no result and starts again.
+     - dbf_ring, u_sync_bist_ack (reset to 1), bist_ack_last and bist_ack_rise
+     - none
+   * - Both resets
+     - Each domain as in the rows above. The active registers hold their defaults and no request is pending.
+     - dbf_reset_sync in each domain
+     - resets
 
 Resets
 ------
