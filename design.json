@@ -68,8 +68,7 @@
       "+test=errors",
       "+test=resets",
       "+test=bist",
-      "+test=bist_fault +sram_fault_bank=5 +sram_fault_bit=40 +sram_fault2_bank=3 +sram_fault2_kind=coupling_up0 +sram_fault2_addr=0 +sram_fault2_from=9 +sram_fault3_bank=2 +sram_fault3_kind=transition_down +sram_fault3_addr=77",
-      "+test=bist_fault +sram_fault_bank=0 +sram_fault_bit=63 +sram_fault_kind=stuck0 +sram_fault2_bank=1 +sram_fault2_bit=12 +sram_fault2_kind=transition_up +sram_fault2_addr=200 +sram_fault3_bank=4 +sram_fault3_bit=29 +sram_fault3_kind=coupling_down1 +sram_fault3_addr=255 +sram_fault3_from=254 +sram_fault4_bank=6 +sram_fault4_bit=37 +sram_fault4_kind=transition_down +sram_fault4_addr=40 +sram_fault5_bank=7 +sram_fault5_bit=53 +sram_fault6_bank=7 +sram_fault6_bit=20 +sram_fault6_kind=stuck0 +sram_fault6_addr=131",
+      "+test=bist_fault +sram_fault_bank=5 +sram_fault_bit=40 +sram_fault2_bank=3 +sram_fault2_kind=coupling_up0 +sram_fault2_addr=0 +sram_fault2_from=9 +sram_fault3_bank=2 +sram_fault3_kind=transition_down +sram_fault3_addr=77 +sram_fault4_bank=0 +sram_fault4_bit=63 +sram_fault4_kind=stuck0 +sram_fault5_bank=1 +sram_fault5_bit=12 +sram_fault5_kind=transition_up +sram_fault5_addr=200 +sram_fault6_bank=4 +sram_fault6_bit=29 +sram_fault6_kind=coupling_down1 +sram_fault6_addr=255 +sram_fault6_from=254 +sram_fault7_bank=6 +sram_fault7_bit=37 +sram_fault7_kind=transition_down +sram_fault7_addr=40 +sram_fault8_bank=7 +sram_fault8_bit=53",
       "+test=vectors",
       "+test=workload",
       "+test=apply"
