@@ -152,6 +152,80 @@ foreach entry $port_buffers {
   $buffer setLocation $x $y
 }
 
+# TRUNK SINKS
+# The builder can hang a register straight on a trunk net, one leaf level above its
+# neighbours. In run 11 u_axis_in/entry[48] sat so, 54 ps ahead of the mean at SS, and
+# failed the port-register skew limit of 44 ps. Every register or gate on a net that
+# also drives clock buffers moves to the nearest leaf of its own kind, a register to a
+# leaf of registers and a gate to a leaf of gates. The builder's dummy loads, buffers
+# with no output net, do not make a net a trunk.
+proc tree_below {net} {
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+      set output [$inst findITerm Y]
+      if {[$output getNet] ne "NULL"} {
+        lappend nets {*}[tree_below [$output getNet]]
+      }
+    }
+  }
+  return $nets
+}
+
+proc sink_kind {iterm} {
+  return [expr {[string match ICG* [[[$iterm getInst] getMaster] getName]] ? "gate" : "register"}]
+}
+
+set moved 0
+foreach root $tree_nets {
+  set leaves {}
+  set trunk_sinks {}
+  foreach net [tree_below [$block findNet $root]] {
+    set buffers 0
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+        lappend sinks $iterm
+      } elseif {[[$inst findITerm Y] getNet] ne "NULL"} {
+        incr buffers
+      }
+    }
+    if {$buffers > 0} {
+      lappend trunk_sinks {*}$sinks
+    } elseif {[llength $sinks] > 0} {
+      dict lappend leaves [sink_kind [lindex $sinks 0]] $net
+    }
+  }
+  foreach pin $trunk_sinks {
+    if {![dict exists $leaves [sink_kind $pin]]} {
+      error "no leaf of [sink_kind $pin]s below $root for [[$pin getInst] getName]"
+    }
+    lassign [[$pin getInst] getLocation] x y
+    set best ""
+    set best_distance ""
+    foreach net [dict get $leaves [sink_kind $pin]] {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        lassign [[$iterm getInst] getLocation] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $net
+          set best_distance $distance
+        }
+      }
+    }
+    puts "cts: [[$pin getInst] getName] moves from a trunk net to [$best getName]"
+    $pin disconnect
+    $pin connect $best
+    incr moved
+  }
+}
+puts "cts: $moved clock pins moved from trunk nets to leaves"
+
 # Collects the nets of the tree below a clock net that drive clock gates.
 proc gate_leaf_nets {net} {
   set leaves {}
@@ -210,7 +284,7 @@ foreach entry $sram_clocks {
   set buffer [add_clock_driver BUFx12_ASAP7_75t_L sram_clock_buffer_$index Y sram_clock_$index \
     [list A [$feed getName]] [list $pin] [$pin_box xMin] [$pin_box yMin]]
   if {$best_distance > $far_limit} {
-    add_clock_driver BUFx8_ASAP7_75t_L sram_clock_feed_$index Y sram_clock_feed_$index \
+    add_clock_driver BUFx8_ASAP7_75t_L sram_clock_feeder_$index Y sram_clock_feed_$index \
       [list A [$feed getName]] [list [$buffer findITerm A]] {*}[$best getLocation]
   }
   puts [format "cts: %s clk on sram_clock_buffer_%d from %s, leaf driver %.1f um away" \

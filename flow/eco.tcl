@@ -69,12 +69,13 @@ global_connect
 # its hold slack equalled sign-off's to the picosecond (run 07). The stage therefore
 # repairs only what sign-off would fail, because every edit costs a whole detailed route.
 # As in the earlier stages, shift mode leaves scan_en free so that the links behind
-# clock gates are timed.
+# clock gates are timed and the scan enable net's slew is repaired.
 repair_design
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 0
 source constraints/shift.sdc
 unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
 repair_timing -hold -hold_margin 0
 
 # LEGALIZATION

@@ -28,11 +28,15 @@ if {$::env(ROUTE_STEP) eq "global"} {
   detailed_placement
   global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_grt_congestion_timing.rpt
 
-  # SHIFT HOLD REPAIR
-  # As after the tree, scan_en stays free so that the links behind clock gates are timed.
+  # SHIFT MODE REPAIR
+  # As after the tree, scan_en stays free so that the links behind clock gates are timed,
+  # and the scan enable net, which case analysis holds in func, gets its slew repaired on
+  # the global routes. In run 11 its edge reached 327 ps at FF after routing, against
+  # the Liberty limit of 320 ps.
   source constraints/shift.sdc
   unset_case_analysis [get_ports {scan_en test_mode}]
   estimate_parasitics -global_routing
+  repair_design -slew_margin 10 -cap_margin 10
   repair_timing -hold -hold_margin 12
   global_route -start_incremental
   detailed_placement

@@ -12,19 +12,32 @@ foreach corner {ss ff tt} {
   read_spef -corner $corner $parasitics
 }
 
-# Latency and skew over the clock pins of every register, SRAM and clock gate, from
-# report_clock_latency, and the worst setup and hold skew between launch and capture
-# pins, with reconvergence credit, from report_clock_skew.
-proc latency_range {clock corner} {
-  global build_dir
-  report_clock_latency -clock $clock -scenes $corner -digits 1 > $build_dir/reports/clock_latency.tmp
-  set text [exec cat $build_dir/reports/clock_latency.tmp]
-  if {![regexp {rise -> rise.*?\n\s*([-\d.]+)\s+([-\d.]+)\s+latency} $text -> low high]} {
-    error "clock report: no latency for $clock at $corner"
+# Late arrival of the rising edge at a clock pin, by clock and corner.
+proc arrivals {pin} {
+  set found {}
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp {^\d+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> corner clock]} {
+      dict set found $clock $corner [expr {[$path arrival] * 1e12}]
+    }
   }
-  return [list $low $high]
+  $paths finish
+  return $found
 }
 
+proc sink_kind {pin} {
+  set cell [get_property [get_cells -of_objects $pin] ref_name]
+  if {[string match ICG* $cell]} {
+    return gate
+  } elseif {[string match fakeram* $cell]} {
+    return sram
+  }
+  return register
+}
+
+# The worst setup and hold skew between launch and capture pins, with reconvergence
+# credit, as report_clock_skew gives it.
 proc path_skew {clock corner check} {
   global build_dir
   report_clock_skew -$check -scenes $corner -digits 1 > $build_dir/reports/clock_skew.tmp
@@ -43,26 +56,48 @@ proc path_skew {clock corner check} {
 
 set ::clock_tree_built 1
 set report [open $build_dir/reports/clock_tree.rpt w]
-set header [format "%-6s %-9s %-7s %9s %9s %9s %9s %11s %10s" mode clock corner "min ps" "mean ps" "max ps" "range ps" "setup skew" "hold skew"]
+set header [format "%-6s %-9s %-7s %-9s %6s %8s %8s %8s %8s" mode clock corner sinks count "min ps" "mean ps" "max ps" "range"]
+puts $report "Late arrival of the rising edge at each kind of clock pin"
 puts $report $header
-puts $header
+
 # Shift mode holds scan_en at 1, which OpenSTA passes through no clock gate, so scan_en
 # and test_mode are left free there, as in the flow's shift repair.
+set skews {}
 foreach mode {func shift} {
   source constraints/$mode.sdc
   if {$mode eq "shift"} {
     unset_case_analysis [get_ports {scan_en test_mode}]
   }
+  sta::worst_slack_cmd max
+  set times {}
+  foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */clk]] {
+    set kind [sink_kind $pin]
+    dict for {clock corners} [arrivals $pin] {
+      dict for {corner time} $corners {
+        dict lappend times [list $clock $corner $kind] $time
+      }
+    }
+  }
   foreach clock {clk ring_clk} {
     foreach corner {ss tt ff} {
-      lassign [latency_range $clock $corner] low high
-      set line [format "%-6s %-9s %-7s %9.1f %9.1f %9.1f %9.1f %11.1f %10.1f" $mode $clock $corner $low \
-        [mean_clock_arrival $clock $corner] $high [expr {$high - $low}] \
+      foreach kind {register gate sram} {
+        if {![dict exists $times [list $clock $corner $kind]]} continue
+        set values [dict get $times [list $clock $corner $kind]]
+        set low [tcl::mathfunc::min {*}$values]
+        set high [tcl::mathfunc::max {*}$values]
+        set mean [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$values]] / [llength $values]}]
+        puts $report [format "%-6s %-9s %-7s %-9s %6d %8.1f %8.1f %8.1f %8.1f" $mode $clock $corner $kind \
+          [llength $values] $low $mean $high [expr {$high - $low}]]
+      }
+      lappend skews [format "%-6s %-9s %-7s %11.1f %10.1f" $mode $clock $corner \
         [path_skew $clock $corner setup] [path_skew $clock $corner hold]]
-      puts $report $line
-      puts $line
     }
   }
 }
+puts $report ""
+puts $report "Worst skew between launch and capture pins, with reconvergence credit"
+puts $report [format "%-6s %-9s %-7s %11s %10s" mode clock corner "setup skew" "hold skew"]
+puts $report [join $skews \n]
 close $report
-file delete $build_dir/reports/clock_latency.tmp $build_dir/reports/clock_skew.tmp
+file delete $build_dir/reports/clock_skew.tmp
+puts [exec cat $build_dir/reports/clock_tree.rpt]
