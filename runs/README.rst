@@ -27,6 +27,14 @@ Run  Date        Commit   Stage reached       WNS    TNS  Hold  Overflow  DRC  A
 09g  2026-12-25  3044d9e  global route (5_1)  +2.7   0    +12   0         -    7,084     M6 usage 9.4%
 09s  2026-12-25  3044d9e  sign-off (whole)    +13.0  0    +3.6  0         0    7,084     IR 1.90% passes; clock slew 61.4 ps on 3 pins; rtl open (tool)
 10   2026-12-25  031726c  sign-off (whole)    +16.5  0    -1.4  0         0    7,084     ECO: 7 clock pins on 2 new buffers, all wires rerouted; clock slew 45.6 ps; one hold miss
+11   2026-12-25  6cb979a  placed (3_3)        +35.1  0    +9.8  -         -    6,430     divider without the duplicate bit; scan order by clock gate; rtl item passes here
+11a  2026-12-25  -        global route (5_1)  +0.2   0    +12   0         -    6,730     tree trial a (record 11); 4_cts +8.2; settings not committed
+11b  2026-12-25  -        clock tree (4_cts)  +5.3   0    +8.6  -         -    6,694     tree trial b; gates sized by load from ICGx2
+11c  2026-12-25  -        global route (5_1)  +0.7   0    +12   0         -    6,711     tree trial c; SRAMs on the gate tree, clock pin buffers
+11d  2026-12-25  -        global route (5_1)  +0.1   0    +12   0         -    6,732     tree trial d; SRAM clock edge 85 ps at TT on the estimate
+11t  2026-12-25  6cb979a  clock tree (4_cts)  +16.4  0    +8.7  -         -    6,712     planned tree; 400 gate copies; 590 hold buffers (run 10: 3,917)
+11g  2026-12-25  6cb979a  global route (5_1)  +15.4  0    +12   0         -    6,731     setup repaired to 15 ps
+11s  2026-12-25  a635ab3  sign-off (whole)    +16.7  0    +4.4  0         0    6,731     no ECO edit; netlist unreadable (name clash), port skew, SE slew
 ===  ==========  =======  ==================  =====  ===  ====  ========  ===  ========  =========================================================================================
 
-Records: 01_trial_placement.rst, 02_ir_floorplan.rst, 03_clock_tree.rst, 04_route.rst, 05_signoff_first_final.rst, 06_signoff_full.rst, 07_eco_first.rst, 08_freeze_route.rst, 09_grid_m6.rst, 10_eco_clock_slew.rst. The choice of TAPS is in trial_synthesis.rst. dbf_layout.png shows the newest layout (run 10), also where run 04 shows it.
+Records: 01_trial_placement.rst, 02_ir_floorplan.rst, 03_clock_tree.rst, 04_route.rst, 05_signoff_first_final.rst, 06_signoff_full.rst, 07_eco_first.rst, 08_freeze_route.rst, 09_grid_m6.rst, 10_eco_clock_slew.rst, 11_clock_tree_plan.rst. The choice of TAPS is in trial_synthesis.rst. dbf_layout.png shows the newest layout (run 10), also where run 04 shows it.
