@@ -69,13 +69,14 @@ global_connect
 # its hold slack equalled sign-off's to the picosecond (run 07). The stage therefore
 # repairs only what sign-off would fail, because every edit costs a whole detailed route.
 # As in the earlier stages, shift mode leaves scan_en free so that the links behind
-# clock gates are timed and the scan enable net's slew is repaired.
+# clock gates are timed. repair_design in shift mode stopped here with RSZ-0074 on a
+# net whose incremental global route it could not rebuild (run 12), so the scan enable
+# net's slew is repaired at global route and only checked below.
 repair_design
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 0
 source constraints/shift.sdc
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design
 repair_timing -hold -hold_margin 0
 
 # LEGALIZATION
@@ -149,8 +150,9 @@ if {$rerouted > 0} {
 }
 
 # REPORT
-# The last round must leave no miss on its own wires: setup and hold in func, and hold
-# in shift, timed as the shift repair above times it.
+# The last round must leave no miss on its own wires: slew, capacitance, setup and hold
+# in func, and slew, capacitance and hold in shift, timed as the shift repair above
+# times it.
 source constraints/func.sdc
 foreach corner {ss ff tt} {
   read_spef -corner $corner $build_dir/$result.spef
@@ -162,6 +164,12 @@ foreach mode {func shift} {
   source constraints/$mode.sdc
   if {$mode eq "shift"} {
     unset_case_analysis [get_ports {scan_en test_mode}]
+  }
+  set electrical $build_dir/reports/${result}_${mode}_electrical.rpt
+  report_check_types -max_slew -max_capacitance -violators > $electrical
+  if {[string trim [exec cat $electrical]] ne ""} {
+    puts "eco: round $round, $mode: slew or capacitance over the limit, see $electrical"
+    lappend misses "$mode/electrical"
   }
   foreach corner [sta::scenes] {
     set hold [sta::worst_slack -scene $corner -min]
