@@ -8,16 +8,16 @@ dbf,bench_pixels_per_cycle_narrower_far,0.8193
 dbf,bench_pixels_per_cycle_wider,1
 dbf,bench_workload_end_ns,38931.6
 dbf,bench_workload_start_ns,679.307
-dbf,cell_area_um2,7083.97
+dbf,cell_area_um2,6731.25
 dbf,core_area_um2,28069.3
 dbf,die_area_um2,28836.9
 dbf,excepted_endpoints,2964
 dbf,exceptions,20
-dbf,hold_slack_ns,-0.001419
+dbf,hold_slack_ns,0.005048
 dbf,max_delays_ns,0.889
 dbf,period_ns,0.889
-dbf,power_mw,78.7739
-dbf,setup_slack_ns,0.016494
-dbf,synth_cells,47163
-dbf,timed_endpoints,28344
-dbf,wire_length_um,261363
+dbf,power_mw,74.2705
+dbf,setup_slack_ns,0.021007
+dbf,synth_cells,47479
+dbf,timed_endpoints,29144
+dbf,wire_length_um,268362
