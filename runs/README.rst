@@ -35,6 +35,7 @@ Run  Date        Commit   Stage reached       WNS    TNS  Hold  Overflow  DRC  A
 11t  2026-12-25  6cb979a  clock tree (4_cts)  +16.4  0    +8.7  -         -    6,712     planned tree; 400 gate copies; 590 hold buffers (run 10: 3,917)
 11g  2026-12-25  6cb979a  global route (5_1)  +15.4  0    +12   0         -    6,731     setup repaired to 15 ps
 11s  2026-12-25  a635ab3  sign-off (whole)    +16.7  0    +4.4  0         0    6,731     no ECO edit; netlist unreadable (name clash), port skew, SE slew
+12   2026-12-25  7665435  sign-off (whole)    +21.0  0    +5.0  0         0    6,731     SIGNOFF PASS, 29 checks; no ECO edit, no moved clock pin; rtl passes
 ===  ==========  =======  ==================  =====  ===  ====  ========  ===  ========  =========================================================================================
 
-Records: 01_trial_placement.rst, 02_ir_floorplan.rst, 03_clock_tree.rst, 04_route.rst, 05_signoff_first_final.rst, 06_signoff_full.rst, 07_eco_first.rst, 08_freeze_route.rst, 09_grid_m6.rst, 10_eco_clock_slew.rst, 11_clock_tree_plan.rst. The choice of TAPS is in trial_synthesis.rst. dbf_layout.png shows the newest layout (run 10), also where run 04 shows it.
+Records: 01_trial_placement.rst, 02_ir_floorplan.rst, 03_clock_tree.rst, 04_route.rst, 05_signoff_first_final.rst, 06_signoff_full.rst, 07_eco_first.rst, 08_freeze_route.rst, 09_grid_m6.rst, 10_eco_clock_slew.rst, 11_clock_tree_plan.rst, 12_signoff_pass.rst. The choice of TAPS is in trial_synthesis.rst. dbf_layout.png (all routing), dbf_overview.png (outline, SRAMs, cell area and pin groups) and dbf_clock_tree.png show the layout of run 12; records of earlier runs that embed dbf_layout.png now show run 12 too.
