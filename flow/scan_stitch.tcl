@@ -139,7 +139,15 @@ for {set chain 0} {$chain < 8} {incr chain} {
     $scan_out disconnect
   }
 }
-foreach net [lsort -unique $tie_nets] {
+# The tie nets are taken in name order. Sorted as database handles, which are memory
+# addresses, their order followed the process environment, and so did the ids of every
+# object made after them and the detailed route (run 12 against its clean rebuild).
+set tie_names {}
+foreach net $tie_nets {
+  lappend tie_names [$net getName]
+}
+foreach name [lsort -unique $tie_names] {
+  set net [$block findNet $name]
   if {[llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1} {
     odb::dbInst_destroy [[lindex [$net getITerms] 0] getInst]
     odb::dbNet_destroy $net
