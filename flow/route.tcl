@@ -31,12 +31,13 @@ if {$::env(ROUTE_STEP) eq "global"} {
   # SHIFT MODE REPAIR
   # As after the tree, scan_en stays free so that the links behind clock gates are timed,
   # and the scan enable net, which case analysis holds in func, gets its slew repaired on
-  # the global routes. In run 11 its edge reached 327 ps at FF after routing, against
-  # the Liberty limit of 320 ps.
+  # the global routes. After routing its edge reached 327 ps at FF in run 11 and 340 ps
+  # in run 13 with a 10% margin here, against the Liberty limit of 320 ps, so the margin
+  # is 25%.
   source constraints/shift.sdc
   unset_case_analysis [get_ports {scan_en test_mode}]
   estimate_parasitics -global_routing
-  repair_design -slew_margin 10 -cap_margin 10
+  repair_design -slew_margin 25 -cap_margin 25
   repair_timing -hold -hold_margin 12
   global_route -start_incremental
   detailed_placement
