@@ -4,7 +4,7 @@ Dragonet-DBF is the amplitude-guided joint bilateral depth filter of the headset
 
 ![Layout of dbf: L outline, eight SRAMs, standard-cell area and pin groups](runs/dbf_overview.png)
 
-The RTL is frozen (doc/spec.rst, "RTL freeze"), with one later change to the divider that the sign-off rtl item called for, and the outline follows from it. **dbf is signed off:** the last whole run (run 12) ends in `SIGNOFF PASS dbf: 29 passed`, signoff/pending is empty, and the project's own checks pass on the same layout. The full-layer picture is runs/dbf_layout.png and the clock tree runs/dbf_clock_tree.png.
+The RTL is frozen (doc/spec.rst, "RTL freeze"), with one later change to the divider that the sign-off rtl item called for, and the outline follows from it. **The layout of run 12 passed sign-off** (`SIGNOFF PASS dbf: 29 passed`, signoff/pending then empty, the project's own checks passing on it). **The block is not released and not yet signed off from a clean checkout:** `make signoff` from a clean checkout of that commit rebuilt a layout with other routes and failed only the rebuilt check of the Liberty views (runs/13_deterministic_rebuild.rst). The cause, an environment-dependent order in the scan stitch, is fixed, and two rebuilds with the fix were identical database for database through routing. That rebuild (run 13) stopped at the ECO's own check on the scan enable's slew at tap 5 (340 ps against 320). With the margin of that repair at global route raised (run 14), routing and the first ECO round met setup (+18.6 ps), hold (+5.7 ps) and every slew and capacitance limit without an edit, but run 14 had not reached sign-off when this was written, so the flow at the head of main has not been seen through sign-off and the committed views are still run 12's. The full-layer picture is runs/dbf_layout.png and the clock tree runs/dbf_clock_tree.png.
 
 ## Status
 
@@ -28,6 +28,7 @@ Figures come from run 12: the layout of the flow at commit 7665435, signed off w
 | Placed instances | about 50,000 | 48,251 placed cells (TAPS 13) | sign-off, run 12 |
 | Function | bench, coverage, mutants, gatesim, equivalence | all pass; coverage 100% of lines and branches; rtl item passes | sign-off, run 12 |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; own checks pass | run 12 |
+| Sign-off from a clean checkout | SIGNOFF PASS | 28 checks pass; rebuilt fails on the five Liberty views and the clock arrival file (open, see above) | clean checkout of a952e35 |
 
 The bottom two rows of a frame cannot leave within 32 cycles of their last window pixel, because all three of the last output rows complete during the frame's last input line. They leave at fixed cycles counted from the frame's last pixel, as doc/integration.rst states. This is the block's one departure from the latency clause. Three mutants survive with the reasons in doc/verification.rst, which also lists two reset-against-BIST cases that the RTL decides otherwise than the specification.
 
