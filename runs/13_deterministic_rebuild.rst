@@ -51,7 +51,15 @@ Run 14 is run 13 with the 25% margin (commit e60d1fd), rebuilt from global route
     eco: round 1, func at ff: hold 5.7 ps, setup 298.8 ps
     eco: round 1, shift at ff: hold 0.7 ps
 
-The second round, the finish stage, the hand-off views and sign-off of run 14 had not run when this record was written. Run 14 is therefore not signed off, and the committed views are still run 12's.
+The second round and the finish stage made no change. ``make handoff`` wrote the views again, they replaced run 12's in views/, and ``signoff run signoff/dbf.toml -j 10 --record`` on this layout gave::
+
+    PASS  rebuilt      10 of 10 items passed, 0 s
+    PASS  electrical   13 of 13 items passed, 81 s
+    PASS  slack        42 of 42 items passed, 83 s
+    PASS  clocks       16 of 16 items passed, 172 s
+    SIGNOFF PASS dbf: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+runs/signoff.csv now holds run 14's figures. A clean-checkout ``make signoff`` of this flow has not been run.
 
 ===================  =======  =======  =======
 Figure               Run 12   Run 13   Run 14

@@ -4,7 +4,7 @@ Dragonet-DBF is the amplitude-guided joint bilateral depth filter of the headset
 
 ![Layout of dbf: L outline, eight SRAMs, standard-cell area and pin groups](runs/dbf_overview.png)
 
-The RTL is frozen (doc/spec.rst, "RTL freeze"), with one later change to the divider that the sign-off rtl item called for, and the outline follows from it. **The layout of run 12 passed sign-off** (`SIGNOFF PASS dbf: 29 passed`, signoff/pending then empty, the project's own checks passing on it). **The block is not released and not yet signed off from a clean checkout:** `make signoff` from a clean checkout of that commit rebuilt a layout with other routes and failed only the rebuilt check of the Liberty views (runs/13_deterministic_rebuild.rst). The cause, an environment-dependent order in the scan stitch, is fixed, and two rebuilds with the fix were identical database for database through routing. That rebuild (run 13) stopped at the ECO's own check on the scan enable's slew at tap 5 (340 ps against 320). With the margin of that repair at global route raised (run 14), routing and the first ECO round met setup (+18.6 ps), hold (+5.7 ps) and every slew and capacitance limit without an edit, but run 14 had not reached sign-off when this was written, so the flow at the head of main has not been seen through sign-off and the committed views are still run 12's. The full-layer picture is runs/dbf_layout.png and the clock tree runs/dbf_clock_tree.png.
+The RTL is frozen (doc/spec.rst, "RTL freeze"), with one later change to the divider that the sign-off rtl item called for, and the outline follows from it. **The layout of run 12 passed sign-off** (`SIGNOFF PASS dbf: 29 passed`, signoff/pending then empty, the project's own checks passing on it). **The layout of run 14** (flow of e60d1fd, the scan stitch made deterministic and the scan enable repaired with more margin) **passed sign-off as well** (`SIGNOFF PASS dbf: 29 passed; not applicable: frozen, antenna, levels, faults, record`), and the views in views/ come from it. The block is not released: `make signoff` from a clean checkout and the release run have not been run on this flow. An earlier clean-checkout run, of a952e35, failed only the rebuilt check, because the stitch then followed the process environment (runs/13_deterministic_rebuild.rst). Run 14: setup +18.6 ps, hold +5.7 ps, clock-pin slew 40.4 ps, clock skew 74.2 ps, IR 1.68%, 74.3 mW (estimate). The table below is run 12's. The full-layer picture is runs/dbf_layout.png and the clock tree runs/dbf_clock_tree.png.
 
 ## Status
 
