@@ -38,20 +38,17 @@ proc sink_kind {pin} {
 
 # The worst setup and hold skew between launch and capture pins, with reconvergence
 # credit, as report_clock_skew gives it.
-proc path_skew {clock corner check} {
+proc path_skews {corner check} {
   global build_dir
   report_clock_skew -$check -scenes $corner -digits 1 > $build_dir/reports/clock_skew.tmp
   set text [exec cat $build_dir/reports/clock_skew.tmp]
-  set block ""
+  set skews {}
   foreach part [split [string map [list "\nClock " \x01] "\n$text"] \x01] {
-    if {[lindex [split $part \n] 0] eq $clock} {
-      set block $part
+    if {[regexp "(\[-\\d.\]+)\\s+$check skew" $part -> skew]} {
+      dict set skews [lindex [split $part \n] 0] $skew
     }
   }
-  if {![regexp "(\[-\\d.\]+)\\s+$check skew" $block -> skew]} {
-    error "clock report: no $check skew for $clock at $corner"
-  }
-  return $skew
+  return $skews
 }
 
 set ::clock_tree_built 1
@@ -78,8 +75,19 @@ foreach mode {func shift} {
       }
     }
   }
+  set setup_skews {}
+  set hold_skews {}
+  foreach corner {ss tt ff} {
+    dict set setup_skews $corner [path_skews $corner setup]
+    dict set hold_skews $corner [path_skews $corner hold]
+  }
   foreach clock {clk ring_clk} {
     foreach corner {ss tt ff} {
+      foreach check {setup hold} {
+        if {![dict exists [set ${check}_skews] $corner $clock]} {
+          error "clock report: no $check skew for $clock at $corner"
+        }
+      }
       foreach kind {register gate sram} {
         if {![dict exists $times [list $clock $corner $kind]]} continue
         set values [dict get $times [list $clock $corner $kind]]
@@ -90,7 +98,7 @@ foreach mode {func shift} {
           [llength $values] $low $mean $high [expr {$high - $low}]]
       }
       lappend skews [format "%-6s %-9s %-7s %11.1f %10.1f" $mode $clock $corner \
-        [path_skew $clock $corner setup] [path_skew $clock $corner hold]]
+        [dict get $setup_skews $corner $clock] [dict get $hold_skews $corner $clock]]
     }
   }
 }
