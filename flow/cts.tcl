@@ -178,6 +178,24 @@ proc sink_kind {iterm} {
   return [expr {[string match ICG* [[[$iterm getInst] getMaster] getName]] ? "gate" : "register"}]
 }
 
+# The driver nearest to a point (Manhattan distance) among the drivers of a list of
+# nets, as {instance net distance}, or an empty list if the nets have no driver. The
+# first of equal distances wins.
+proc nearest_leaf_driver {nets x y} {
+  set best {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      lassign [[$iterm getInst] getLocation] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$best eq "" || $distance < [lindex $best 2]} {
+        set best [list [$iterm getInst] $net $distance]
+      }
+    }
+  }
+  return $best
+}
+
 set moved 0
 foreach root $tree_nets {
   set leaves {}
@@ -204,20 +222,7 @@ foreach root $tree_nets {
     if {![dict exists $leaves [sink_kind $pin]]} {
       error "no leaf of [sink_kind $pin]s below $root for [[$pin getInst] getName]"
     }
-    lassign [[$pin getInst] getLocation] x y
-    set best ""
-    set best_distance ""
-    foreach net [dict get $leaves [sink_kind $pin]] {
-      foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} continue
-        lassign [[$iterm getInst] getLocation] leaf_x leaf_y
-        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-        if {$best eq "" || $distance < $best_distance} {
-          set best $net
-          set best_distance $distance
-        }
-      }
-    }
+    set best [lindex [nearest_leaf_driver [dict get $leaves [sink_kind $pin]] {*}[[$pin getInst] getLocation]] 1]
     puts "cts: [[$pin getInst] getName] moves from a trunk net to [$best getName]"
     $pin disconnect
     $pin connect $best
@@ -226,25 +231,16 @@ foreach root $tree_nets {
 }
 puts "cts: $moved clock pins moved from trunk nets to leaves"
 
-# Collects the nets of the tree below a clock net that drive clock gates.
+# The nets of the tree below a clock net that drive clock gates.
 proc gate_leaf_nets {net} {
   set leaves {}
-  set gates 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    set master [$inst getMaster]
-    if {[regexp {^(BUF|INV)} [$master getName]]} {
-      set output [$inst findITerm Y]
-      if {[$output getNet] ne "NULL"} {
-        lappend leaves {*}[gate_leaf_nets [$output getNet]]
+  foreach candidate [tree_below $net] {
+    foreach iterm [$candidate getITerms] {
+      if {![$iterm isOutputSignal] && [sink_kind $iterm] eq "gate"} {
+        lappend leaves $candidate
+        break
       }
-    } elseif {[string match ICG* [$master getName]]} {
-      incr gates
     }
-  }
-  if {$gates > 0} {
-    lappend leaves $net
   }
   return $leaves
 }
@@ -263,20 +259,8 @@ set index 0
 foreach entry $sram_clocks {
   lassign $entry pin root
   set pin_box [$pin getBBox]
-  set best ""
-  set best_distance ""
-  foreach net [gate_leaf_nets [$block findNet $root]] {
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} continue
-      set leaf [$iterm getInst]
-      lassign [$leaf getLocation] x y
-      set distance [expr {abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin])}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $leaf
-        set best_distance $distance
-      }
-    }
-  }
+  lassign [nearest_leaf_driver [gate_leaf_nets [$block findNet $root]] [$pin_box xMin] [$pin_box yMin]] \
+    best leaf_net best_distance
   if {$best eq ""} {
     error "no leaf of the $root tree for [[$pin getInst] getName]"
   }
