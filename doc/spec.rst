@@ -3,7 +3,7 @@ Dragonet-DBF specification
 
 Dragonet-DBF is the joint bilateral depth filter of the headset SoC. It filters every depth pixel from the time-of-flight engine over a 5x5 window, weighting each neighbour by its depth difference to the centre, by its distance class and by its own amplitude. Pixels whose window spans a depth step larger than a threshold are replaced by the normalized weighted depth, and the rest pass through. The block runs at 1.125 GHz (889 ps) in ASAP7, one pixel per cycle, with four lines kept in eight 256x64 single-port SRAMs. Ports, packets and registers are in the Dragonet-DBF interface note.
 
-We build it as one flat block, top module ``dbf``, with one parameter, ``TAPS``, the number of window taps (13, 21 or 25). TAPS is fixed at trial synthesis, and every figure below names the value it assumes.
+It is built as one flat block, top module ``dbf``, with one parameter, ``TAPS``, the number of window taps (13, 21 or 25). TAPS is fixed at trial synthesis, and every figure below names the value it assumes.
 
 Filter arithmetic
 -----------------
@@ -271,7 +271,7 @@ Outline and utilization
 
 The block is an L: a bounding box 1.6 times as wide as it is tall, with the north-east corner (40% of the width, 45% of the height) left to the sensor-interface receiver. The L therefore covers 1 - 0.40 x 0.45 = 0.82 of the box. Utilization is 53% of the L, counting cells, taps and macros.
 
-The first outline was 220 x 137.5 um, sized for about 7,500 um2 of standard cells. We set the final one at RTL freeze from the placed design of the frozen RTL (run 04, after placement and repair):
+The first outline was 220 x 137.5 um, sized for about 7,500 um2 of standard cells. The final one was set at RTL freeze from the placed design of the frozen RTL (run 04, after placement and repair):
 
 ==========================  ================
 Placed design               Area
@@ -311,7 +311,7 @@ Signals use M1 to M7. M8 and M9 carry power only.
 Clock tree
 ~~~~~~~~~~
 
-The tree is planned from its loads and from the clock-pin slew limit of 60 ps at TT. We keep 10% under it on extracted wires, so 54 ps. On runs 09 and 10 the routed slews read about 1.3 times the placement estimate, so the tree stage aims at 40 ps on the estimate.
+The tree is planned from its loads and from the clock-pin slew limit of 60 ps at TT. The tree keeps 10% under it on extracted wires, so 54 ps. On runs 09 and 10 the routed slews read about 1.3 times the placement estimate, so the tree stage aims at 40 ps on the estimate.
 
 =====================  ===================  ==========================================================================
 Sink                   Load                 Driver
@@ -348,8 +348,8 @@ Every port input goes to one register and every output comes from one, so the po
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
-Supply comes from VDD and VSS bumps alternating on a 50 um grid over the block. We place the grid's first bump at (25, 25) um from the box's south-west corner, VDD where the column and row indices have an even sum, and feed each bump into the M9 straps under a 16 x 16 um landing. Bumps over the notch are not ours. Each rail has one bump per 5,000 um2.
+Supply comes from VDD and VSS bumps alternating on a 50 um grid over the block. The grid's first bump lies at (25, 25) um from the box's south-west corner, VDD where the column and row indices have an even sum, and each bump feeds the M9 straps under a 16 x 16 um landing. Bumps over the notch belong to the chip. Each rail has one bump per 5,000 um2.
 
-The SRAM models carry no power, so each SRAM counts 2.5 mW, 20 mW for all eight. Static drop is linear in current, so the requirement of 3% at 1.25 times the virus power is 2.4% at the virus power, which is the limit we sign off. At the typical corner (0.70 V) that is 16.8 mV per rail.
+The SRAM models carry no power, so each SRAM counts 2.5 mW, 20 mW for all eight. Static drop is linear in current, so the requirement of 3% at 1.25 times the virus power is 2.4% at the virus power, which is the limit signed off. At the typical corner (0.70 V) that is 16.8 mV per rail.
 
 The grid has followpins on M1 and M2, straps on M5, M6 and M7, and wide power-only straps on M8 and M9 under the bumps. No VDD bump lies east of x = 125 um in the south strip (the bump at x = 175 um is VSS, and the one above it is over the notch), so VDD reaches the strip's east end over 85 um of horizontal straps. M8 carries most of it, and M6 takes the widest strap its width table allows (0.544 um) at twice the M8 density, which lowered the drop there from 2.45% to 1.90% (runs 08 and 09). Each SRAM joins its M4 supply pins to M5 straps, with via stacks up to M9 sized for about 4 W/mm2 over the macros. Static drop is first run at floorplan with the SRAMs' 2.5 mW and a power estimate from the synthesized netlist, and again at sign-off with the virus activity.

@@ -43,7 +43,7 @@ The sign-off mutant check passes: 47 of 53 drawn mutants are caught, 3 are prove
 
 - A clock gate of the BIST result register driven by the inverted clock. The register then loads the same data half a cycle earlier, and the ring domain reads it only two synchronizer stages after the acknowledge, so no port can show it.
 - An extra SRAM access after the last March element (a read of word 0, a write of the 0 already there, a read of word 1). Nothing compares it and the stream resumes at the same cycle.
-- The line buffer's prefetch pop condition inverted. SRAM pin traces and outputs stayed identical over widths 18, 530 and 1,022, bubble periods 2, 3, 5 and 7 in every word position, back-to-back and late frames, error frames and BIST. We found no traffic that lets the changed register reach a pin.
+- The line buffer's prefetch pop condition inverted. SRAM pin traces and outputs stayed identical over widths 18, 530 and 1,022, bubble periods 2, 3, 5 and 7 in every word position, back-to-back and late frames, error frames and BIST. No traffic tried lets the changed register reach a pin.
 
 Known weaknesses
 ----------------

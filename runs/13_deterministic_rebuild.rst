@@ -71,3 +71,29 @@ ECO edits            0        0        0
 ===================  =======  =======  =======
 
 Setup and hold are in ps on the flow's routed extraction (sign-off for run 12), and the scan enable slew is the worst pin in ps against 320.
+
+Own checks on run 14
+--------------------
+
+``make own-checks THREADS=8`` on run 14's layout (the working build of e60d1fd, run at commit 11f7d36, whose only flow change since is a refactor of flow/cts.tcl that writes the same 4_cts.odb byte for byte) passed every target::
+
+    check floorplan: passed
+    SCAN SHIFT PASS: 8 chains, 1869 cycles at 10 ns
+    FOUR STATE PASS: 1740 clk and 152 ring cycles after reset, 128 output pixels   (RTL and final netlist)
+    HANDOFF CHECK PASS: every port within 5.0 ps of the flat run
+    own checks: check-floorplan, scan-shift, four-state, module-equiv, the hand-off harness and the clock report passed on build/dbf/final.v
+
+The harness's largest differences were +0.487 ps at SS (setup, scan_in) and +0.395 ps at FF (hold, s_axis_tdata). The clock report (``make clock-report``) gave, late arrival of the rising edge:
+
+=========  ======  ========  =====  =======  =======  =======
+Clock      Corner  Sinks     Count  Min ps   Mean ps  Max ps
+=========  ======  ========  =====  =======  =======  =======
+clk        SS      register  5,917  271.1    300.3    334.2
+clk        SS      gate      456    252.6    264.7    291.6
+clk        SS      SRAM      8      262.7    291.8    321.0
+clk        FF      register  5,917  167.4    185.9    214.6
+ring_clk   SS      register  764    142.6    204.5    223.8
+ring_clk   FF      register  764    86.2     124.7    138.2
+=========  ======  ========  =====  =======  =======  =======
+
+func and shift read the same arrivals. The pictures in runs/ (dbf_layout.png, dbf_overview.png, dbf_clock_tree.png) were drawn again from run 14's layout with ``make pictures``.

@@ -41,4 +41,4 @@ Run  Date        Commit   Stage reached       WNS    TNS  Hold  Overflow  DRC  A
 14   2026-12-25  e60d1fd  sign-off (whole)    +18.6  0    +5.7  0         0    6,736     SIGNOFF PASS; 25% slew margin on the scan enable at global route; no ECO edit
 ===  ==========  =======  ==================  =====  ===  ====  ========  ===  ========  =========================================================================================
 
-Records: 01_trial_placement.rst, 02_ir_floorplan.rst, 03_clock_tree.rst, 04_route.rst, 05_signoff_first_final.rst, 06_signoff_full.rst, 07_eco_first.rst, 08_freeze_route.rst, 09_grid_m6.rst, 10_eco_clock_slew.rst, 11_clock_tree_plan.rst, 12_signoff_pass.rst, 13_deterministic_rebuild.rst. The choice of TAPS is in trial_synthesis.rst. dbf_layout.png (all routing), dbf_overview.png (outline, SRAMs, cell area and pin groups) and dbf_clock_tree.png show the layout of run 12; records of earlier runs that embed dbf_layout.png now show run 12 too.
+Records: 01_trial_placement.rst, 02_ir_floorplan.rst, 03_clock_tree.rst, 04_route.rst, 05_signoff_first_final.rst, 06_signoff_full.rst, 07_eco_first.rst, 08_freeze_route.rst, 09_grid_m6.rst, 10_eco_clock_slew.rst, 11_clock_tree_plan.rst, 12_signoff_pass.rst, 13_deterministic_rebuild.rst. The choice of TAPS is in trial_synthesis.rst. dbf_layout.png (all routing), dbf_overview.png (outline, SRAMs, cell area and pin groups) and dbf_clock_tree.png show the layout of run 14; records of earlier runs that embed dbf_layout.png now show run 14 too.
