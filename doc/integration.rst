@@ -3,7 +3,7 @@ Integration notes
 
 Dragonet-DBF goes into the headset SoC as one hard block. It is an L-shaped macro in ASAP7 with its own power grid up to M9, fed from the bump array above it. The chip connects it through the pixel stream from the time-of-flight engine, the valid-only stream to the registration block, the register ring, two resets and the scan ports. Ports, packets and registers are in the Dragonet-DBF interface note, and behaviour in the Dragonet-DBF specification.
 
-Every figure that comes from layout or simulation is collected in the table under Figures at the end. All of them come from run 12, whose record is Run 12: sign-off pass. Rules and sizes that the specification derives are quoted without a run.
+Every figure that comes from layout or simulation is collected in the table under Figures at the end. All of them come from run 15, the clean-checkout build and sign-off of release 1.0, whose record is Run 15: release 1.0. Rules and sizes that the specification derives are quoted without a run.
 
 Hand-off views
 --------------
@@ -167,7 +167,7 @@ Restrictions
 Figures
 -------
 
-Every figure in this table comes from run 12 (layout of commit 7665435, signed off at a952e35) unless the row says otherwise. Power and IR drop are estimates, because the SRAM view is typical only and carries no power of its own.
+Every figure in this table comes from run 15 (``make signoff`` from a clean checkout of commit 11f7d36, release 1.0) unless the row says otherwise. Power and IR drop are estimates, because the SRAM view is typical only and carries no power of its own.
 
 .. list-table::
    :header-rows: 1
@@ -177,80 +177,80 @@ Every figure in this table comes from run 12 (layout of commit 7665435, signed o
      - Value
      - Source
    * - Sign-off
-     - SIGNOFF PASS, 29 checks, nothing pending
-     - run 12
+     - SIGNOFF PASS, 29 checks, nothing pending; the release run (``--release``) passes too
+     - runs 15 and 15r
    * - West pins (clk to s_axis_tdata[31]), pin centres
      - x = 0, y from 78.78 to 89.87 um
-     - run 12 layout (views/dbf_pins.txt)
+     - run 15 layout (views/dbf_pins.txt)
    * - South pins, m_axis
      - y = 0, x from 86.46 to 106.81 um
-     - run 12 layout
+     - run 15 layout
    * - South pins, scan and test
      - y = 0, x from 118.72 to 139.02 um
-     - run 12 layout
+     - run 15 layout
    * - North pins, ring
      - y = 134.25 um, x from 98.36 to 127.50 um
-     - run 12 layout
+     - run 15 layout
    * - Setup slack, clk at SS
-     - +21.0 ps
-     - run 12
+     - +18.6 ps
+     - run 15
    * - Hold slack at FF
-     - +5.0 ps in func and shift
-     - run 12
+     - +5.7 ps in func and shift
+     - run 15
    * - Clock insertion delay, clk (mean at registers)
-     - 301 ps at SS, 228 ps at TT, 187 ps at FF
-     - run 12, ``make clock-report``
+     - 300 ps at SS, 228 ps at TT, 186 ps at FF
+     - run 15, ``make clock-report``
    * - Clock insertion delay, ring_clk (mean at registers)
      - 205 ps at SS, 154 ps at TT, 125 ps at FF
-     - run 12, ``make clock-report``
+     - run 15, ``make clock-report``
    * - Port skew, clk at SS
-     - 19.3 ps (limit 44.45 ps)
-     - run 12
+     - 18.4 ps (limit 44.45 ps)
+     - run 15
    * - Clock slew at TT
-     - 39.7 ps (limit 60 ps)
-     - run 12
+     - 40.4 ps (limit 60 ps)
+     - run 15
    * - Slack left at the port budgets, SS
-     - s_axis inputs +133 ps, s_axis_tready +353 ps, m_axis +213 ps, ring inputs +4,206 ps, ring outputs +4,865 ps
-     - run 12, ``make handoff-check`` (flat side)
+     - s_axis inputs +130 ps, s_axis_tready +352 ps, m_axis +219 ps, ring inputs +4,214 ps, ring outputs +4,867 ps
+     - run 15, ``make handoff-check`` (flat side)
    * - Input hold slack at FF, 0 ps outside
-     - +6.4 ps (scan_in), +15.9 ps (s_axis_tdata), +41.6 ps (ring inputs)
-     - run 12, ``make handoff-check`` (flat side)
+     - +7.2 ps (scan_in), +16.1 ps (s_axis_tdata), +42.8 ps (ring inputs)
+     - run 15, ``make handoff-check`` (flat side)
    * - Port slacks from the views against the flat run
      - within 0.49 ps at SS and 0.40 ps at FF (tolerance 5 ps)
-     - run 12, ``make handoff-check``
+     - run 15, ``make handoff-check``
    * - Wire capacitance at SS and FF
-     - 43.66 pF at both, one set of RC rules for every corner
-     - run 12
+     - 43.67 pF at both, one set of RC rules for every corner
+     - run 15
    * - M9 straps under the landings
      - 1.6 um wide, VDD and VSS alternating every 2.7 um, two to four pieces per landing
-     - run 12 layout
+     - run 15 layout
    * - Ideal sources in the IR run
      - 51 points on VDD, 61 on VSS
-     - run 12
+     - run 15
    * - Power, virus workload at TT (0.70 V)
      - 74.3 mW, about 106 mA per rail (estimate)
-     - run 12
+     - run 15
    * - Static IR drop at virus power (limit 2.4%)
-     - VDD 1.66% (11.6 mV), VSS 1.68% (11.8 mV) (estimate)
-     - run 12
+     - VDD 1.67% (11.7 mV), VSS 1.68% (11.8 mV) (estimate)
+     - run 15
    * - Block drop at 1.25 times virus power
      - VDD 2.08% (14.6 mV), VSS 2.10% (14.7 mV) (estimate)
-     - run 12, scaled
+     - run 15, scaled
    * - Chip's share of the 3% at 1.25 times virus power
      - VDD 0.92% (6.4 mV), VSS 0.90% (6.3 mV) (estimate)
-     - run 12, scaled
+     - run 15, scaled
    * - Scan chains
      - 844 cells in chain 0, 845 in each of chains 1 to 6, 761 in chain 7 (ring_clk). scan_out is inverted on chains 1 to 7.
-     - run 12
+     - run 15
    * - Scan shift on the final netlist
      - all eight chains pass, 1,869 cycles at 10 ns
-     - run 12, ``make own-checks``
+     - run 15, ``make own-checks``
    * - Throughput, 1,024 x 40 virus frame
      - 1.0000 pixel per cycle
-     - run 12 bench
+     - run 15 bench
    * - Latency L
      - 19 cycles, every output cycle checked on the final netlist
-     - specification, run 12 gate-level runs
+     - specification, run 15 gate-level runs
    * - BIST stop, START during 64-wide frames
      - 2,714 cycles from the take
-     - run 12 gate-level ``test=bist``
+     - run 15 gate-level ``test=bist``
