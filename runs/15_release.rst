@@ -16,6 +16,11 @@ Run 15 is ``make signoff THREADS=8`` from a clean checkout of commit 11f7d36: a 
 
 The lock check has nothing to compare in a clone outside the project's working tree, so it reads not applicable there; the release run below ran it.
 
+.. image:: dbf_overview.png
+   :width: 600
+
+The layout pictures in runs/ (dbf_overview.png above, dbf_layout.png with every layer, dbf_clock_tree.png) were drawn from run 14's layout, which is run 15's.
+
 Same layout as run 14
 ---------------------
 

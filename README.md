@@ -31,7 +31,7 @@ Every figure comes from run 15 (clean checkout of commit 11f7d36) unless the row
 | Data slew and capacitance | Liberty (320 ps, 23.04 fF) | 293.4 ps and 15.4 fF worst, at FF | sign-off, run 15 |
 | Port-register skew | 5% of the period | 18.4 ps of 44.45 (clk), 56.6 ps of 500 (ring_clk) | sign-off, run 15 |
 | Clock skew and insertion | no limit of their own | 74.2 ps skew; clk registers 271 to 334 ps at SS (mean 300) | sign-off and `make clock-report`, run 15 |
-| Utilization over the L | 53% | 53.0% placed on the outline set at RTL freeze (214.8 x 134.25 um) | runs 08 and 09, placement |
+| Utilization over the L | 53% | 53.0% placed on the outline set at RTL freeze (214.8 x 134.25 um) | placement, runs 08 (9f091a8) and 09 (3044d9e) |
 | Outline (goal) | 214.8 x 134.25 um | 28,837 um2 | sign-off goals, run 15 |
 | Static IR drop | 2.4% per rail at virus power | 1.67% VDD, 1.68% VSS (11.8 mV), 74.3 mW (estimate: SRAM power is 2.5 mW each) | sign-off, run 15 |
 | Routing | M1 to M7 signals, no DRC | M2 to M7, 0 overflow, 0 router markers, DRC and LVS pass | run 15 |
@@ -50,7 +50,7 @@ What stays open:
 - The rtl item rests 22 divider compare points on random runs; `make module-equiv` proves the divider and adder tree equal to their RTL modules.
 - No 'tool:' row is open.
 
-The clock tree is planned from its loads (doc/spec.rst, "Clock tree"): clock gates drive their registers directly, copied where the registers are spread and sized to their load, each SRAM has its own clock buffer, and scan chains keep each gate's registers together. Against run 10's stock tree this cut the hold buffers at the tree stage from 3,917 to 627 and the cell area from 7,084 to 6,731 um2 (runs 10 and 12). The full-layer picture is runs/dbf_layout.png and the clock tree runs/dbf_clock_tree.png, both of run 14's layout, which is run 15's.
+The clock tree is planned from its loads (doc/spec.rst, "Clock tree"): clock gates drive their registers directly, copied where the registers are spread and sized to their load, each SRAM has its own clock buffer, and scan chains keep each gate's registers together. Against run 10's stock tree this cut the hold buffers at the tree stage from 3,917 to 627 and the cell area from 7,084 to 6,731 um2 (run 10 at 031726c against run 12 at 7665435). The full-layer picture is runs/dbf_layout.png and the clock tree runs/dbf_clock_tree.png, both of run 14's layout, which is run 15's.
 
 ## Hand-off views
 
