@@ -50,7 +50,7 @@ What stays open:
 - The rtl item rests 22 divider compare points on random runs; `make module-equiv` proves the divider and adder tree equal to their RTL modules.
 - No 'tool:' row is open.
 
-The clock tree is planned from its loads (doc/spec.rst, "Clock tree"): clock gates drive their registers directly, copied where the registers are spread and sized to their load, each SRAM has its own clock buffer, and scan chains keep each gate's registers together. Against run 10's stock tree this cut the hold buffers at the tree stage from 3,917 to 627 and the cell area from 7,084 to 6,731 um2 (run 10 at 031726c against run 12 at 7665435). The full-layer picture is runs/dbf_layout.png and the clock tree runs/dbf_clock_tree.png, both of run 14's layout, which is run 15's.
+The clock tree is planned from its loads (doc/spec.rst, "Clock tree"): clock gates drive their registers directly, copied where the registers are spread and sized to their load, each SRAM has its own clock buffer, and scan chains keep each gate's registers together. Against run 10's stock tree this cut the hold buffers at the tree stage from 3,917 to 627 and the cell area from 7,084 to 6,731 um2 (the tree of runs 09 and 10, at 3044d9e and 031726c, against run 12 at 7665435). The full-layer picture is runs/dbf_layout.png and the clock tree runs/dbf_clock_tree.png, both of run 14's layout, which is run 15's.
 
 ## Hand-off views
 
