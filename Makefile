@@ -1,5 +1,5 @@
 FLOW_HOME ?= /opt/orfs/flow
-THREADS ?= 4
+THREADS ?= 8
 
 BUILD ?= build/dbf
 ORFS_WORK := $(abspath build/orfs)
@@ -26,7 +26,7 @@ SYNTH_RUN := $(ORFS) clean_synth && $(ORFS) synth \
   && cp $(ORFS_RESULTS)/1_synth.sdc $(BUILD)/1_synth.sdc \
   && cp $(ORFS_REPORTS)/synth_stat.txt $(BUILD)/reports/synth_stat.txt
 
-.PHONY: all synth floorplan scan pdn place stitch placed cts grt route extract eco eco2 finish signoff ir-floorplan check-floorplan \
+.PHONY: all synth floorplan scan pdn place stitch placed cts grt route extract eco eco2 finish signoff signoff-1.0 signoff-eco1 ir-floorplan check-floorplan \
   check-floorplan-fails scan-shift scan-shift-fails four-state four-state-fails module-equiv module-equiv-fails \
   own-checks clock-report ci clean
 
@@ -99,14 +99,28 @@ finish: eco2
 	  $(STAGE) 6_final $(BUILD)/final.gds $(OPENROAD) flow/finish.tcl
 
 # SIGN-OFF
-# The project's own checks and the sign-off command both run, whichever fails.
-# The hand-off views come first, since the sign-off holds the committed ones equal to
-# them, and the IR part of the hand-off comes from the sign-off's own power run.
-signoff: handoff
-	@$(MAKE) --no-print-directory own-checks; own=$$?; \
-	signoff run signoff/dbf.toml -j 8 --out build/signoff/dbf; judged=$$?; \
-	$(MAKE) --no-print-directory handoff-power; power=$$?; \
-	test $$own -eq 0 -a $$judged -eq 0 -a $$power -eq 0
+# Both layouts, 1.0 and the ECO'd one, are built and judged. The project's own checks
+# and the sign-off command both run, whichever fails. The hand-off views come first,
+# since the sign-off holds the committed ones equal to them, and the IR part of the
+# hand-off comes from the sign-off's own power run. With make -j2 the 1.0 layout is
+# judged while the ECO routes, so the sign-off then takes fewer jobs.
+SIGNOFF_JOBS ?= $(THREADS)
+
+signoff: signoff-1.0 signoff-eco1
+
+signoff-1.0: handoff
+	@status=0; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	signoff run signoff/dbf.toml -j $(SIGNOFF_JOBS) --out build/signoff/dbf || status=1; \
+	$(MAKE) --no-print-directory handoff-power || status=1; \
+	exit $$status
+
+signoff-eco1: eco1-handoff
+	@status=0; \
+	$(MAKE) --no-print-directory own-checks $(ECO1_CHECKS) || status=1; \
+	signoff run signoff/dbf_eco1.toml -j $(SIGNOFF_JOBS) --out build/signoff/dbf_eco1 || status=1; \
+	$(MAKE) --no-print-directory handoff-power $(ECO1_CHECKS) || status=1; \
+	exit $$status
 
 # ANALYSIS
 # IR_DB may name a later database of the same flow, built beforehand.
@@ -128,11 +142,17 @@ export CHECK_DB
 check-floorplan:
 	$(OPENROAD) scripts/check_floorplan.tcl
 
-# The same check on settings that put signals on M9 must fail on that item alone.
+# The same check on settings that put signals on M9 must fail on that item alone, and
+# on a database with one plain flop added outside the chains, on the scan item alone.
 check-floorplan-fails:
 	CHECK_CONFIG=tests/cases/check_floorplan_layers.mk $(OPENROAD) scripts/check_floorplan.tcl \
 	  > $(BUILD)/reports/check_floorplan_fails.log; test $$? -eq 1
 	grep -q '^FAIL routing_layers' $(BUILD)/reports/check_floorplan_fails.log
+	CHECK_DB=$(CHECK_DB) BAD_DB=$(BUILD)/reports/unscanned_flop.odb $(OPENROAD) tests/cases/unscanned_flop.tcl > /dev/null
+	CHECK_DB=$(BUILD)/reports/unscanned_flop.odb $(OPENROAD) scripts/check_floorplan.tcl \
+	  > $(BUILD)/reports/check_floorplan_unscanned.log; test $$? -eq 1
+	grep -q '^FAIL scan_chains .* 1 other flops outside the scan plan unscanned_flop' $(BUILD)/reports/check_floorplan_unscanned.log
+	test `grep -c '^FAIL' $(BUILD)/reports/check_floorplan_unscanned.log` -eq 1
 
 # Shift mode on a netlist, through every chain at once. SRAM_MODEL may name another view.
 NETLIST ?= $(BUILD)/final.v
@@ -183,13 +203,17 @@ four-state-fails:
 	  grep -q 'FOUR STATE FAIL' build/own/four_state_$$reset.log || exit 1; \
 	done
 
+OWN_CHECKS := check-floorplan check-floorplan-fails scan-shift four-state module-equiv handoff-check handoff-check-fails \
+  handoff-sdc-check handoff-sdc-check-fails handoff-pin-access handoff-pin-access-fails clock-report
+OWN_EXTRA ?=
+
 own-checks:
 	@failed=""; \
-	for target in check-floorplan scan-shift four-state module-equiv handoff-check handoff-check-fails clock-report; do \
+	for target in $(OWN_CHECKS) $(OWN_EXTRA); do \
 	  $(MAKE) --no-print-directory $$target FOUR_STATE_NETLIST=$(NETLIST) || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks: failed$$failed"; exit 1; fi; \
-	echo "own checks: check-floorplan, scan-shift, four-state, module-equiv, the hand-off harness and the clock report passed on $(NETLIST)"
+	echo "own checks: $(OWN_CHECKS) $(OWN_EXTRA) passed on $(NETLIST)"
 
 ci:
 	scripts/ci.sh
@@ -207,21 +231,25 @@ SIGNOFF_OUT ?= build/signoff/dbf
 HARNESS := $(HANDOFF)/check
 HARNESS_TOLERANCE := 5
 
-.PHONY: handoff handoff-power handoff-check handoff-check-fails
+.PHONY: handoff handoff-views handoff-power handoff-check handoff-check-fails
 
 handoff: finish
+	@$(MAKE) --no-print-directory handoff-views
+
+handoff-views:
 	mkdir -p $(HANDOFF)/work $(HANDOFF)/logs
 	cp $(BUILD)/final.gds $(HANDOFF)/dbf.gds
 	cp $(BUILD)/final.v $(HANDOFF)/dbf.v
 	cp $(BUILD)/final_power.v $(HANDOFF)/dbf_power.v
+	rm -f $(HANDOFF)/dbf_func.sdc $(HANDOFF)/dbf_shift.sdc
 	for mode in func shift; do \
-	  { echo "# Copied from constraints/$$mode.sdc by make handoff"; cat constraints/$$mode.sdc; } > $(HANDOFF)/dbf_$$mode.sdc; \
 	  sed '/^[[:space:]]*set_driving_cell/d' constraints/$$mode.sdc > $(HANDOFF)/work/$$mode.sdc; \
 	done
 	HANDOFF_ODB=$(BUILD)/final.odb HANDOFF_LEF=$(HANDOFF)/dbf.lef HANDOFF_PINS=$(HANDOFF)/dbf_pins.txt \
 	  openroad -python -no_splash -threads 4 scripts/handoff_lef.py
 	HANDOFF_BUILD=$(BUILD) $(HANDOFF_OPENROAD) flow/handoff_extract.tcl > $(HANDOFF)/logs/extract.log 2>&1 || \
 	  { tail -5 $(HANDOFF)/logs/extract.log; exit 1; }
+	$(MAKE) --no-print-directory handoff-sdc
 	for view in $(HANDOFF_VIEWS); do \
 	  mode=$${view%:*}; corner=$${view#*:}; log=$(HANDOFF)/logs/timing_$${mode}_$$corner.log; \
 	  HANDOFF_BUILD=$(BUILD) HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
@@ -278,6 +306,255 @@ handoff-check-fails: $(HARNESS)/flat_SS.tsv $(HARNESS)/tech_overlap.lef
 	  HARNESS_OUT=$(HARNESS_BAD)/notch_pin.tsv $(HANDOFF_OPENROAD) scripts/chip_harness.tcl > $(HARNESS_BAD)/notch_pin_sta.log 2>&1
 	python3 scripts/chip_harness.py SS:setup:$(HARNESS)/flat_SS.tsv:$(HARNESS_BAD)/notch_pin.tsv > $(HARNESS_BAD)/notch_pin.log; test $$? -eq 1
 	grep -q '^FAIL lef pin ring_out_valid lies on the notch edge' $(HARNESS_BAD)/notch_pin.log
+
+# A chip router must reach every signal pin of the abstract from outside the block, with
+# no DRC marker and no open net. A copy of the LEF with s_axis_tdata[5] under an
+# obstruction must fail on that pin alone.
+PIN_ACCESS := $(HANDOFF)/pin_access
+PIN_ACCESS_LEF ?= $(HANDOFF)/dbf.lef
+PIN_ACCESS_RUN = PIN_ACCESS_TECH_LEF=$(HARNESS)/tech_overlap.lef $(HANDOFF_OPENROAD) scripts/pin_access.tcl
+
+.PHONY: handoff-pin-access handoff-pin-access-fails
+
+handoff-pin-access: $(HARNESS)/tech_overlap.lef
+	mkdir -p $(PIN_ACCESS)/abstract
+	PIN_ACCESS_LEF=$(PIN_ACCESS_LEF) PIN_ACCESS_WORK=$(PIN_ACCESS)/abstract $(PIN_ACCESS_RUN) > $(PIN_ACCESS)/abstract/route.log 2>&1 || \
+	  { grep '^FAIL' $(PIN_ACCESS)/abstract/route.log; tail -2 $(PIN_ACCESS)/abstract/route.log; exit 1; }
+	tail -2 $(PIN_ACCESS)/abstract/route.log
+
+handoff-pin-access-fails: $(HARNESS)/tech_overlap.lef
+	mkdir -p $(PIN_ACCESS)/enclosed
+	python3 tests/cases/enclose_pin.py $(PIN_ACCESS_LEF) 's_axis_tdata[5]' $(PIN_ACCESS)/enclosed/dbf.lef
+	PIN_ACCESS_LEF=$(PIN_ACCESS)/enclosed/dbf.lef PIN_ACCESS_WORK=$(PIN_ACCESS)/enclosed $(PIN_ACCESS_RUN) \
+	  > $(PIN_ACCESS)/enclosed/route.log 2>&1; test $$? -eq 1
+	grep -q "^FAIL pin s_axis_tdata\[5\] is reached through the block's obstruction on M4" $(PIN_ACCESS)/enclosed/route.log
+	test `grep -c '^FAIL' $(PIN_ACCESS)/enclosed/route.log` -eq 1
+
+# PLAIN SDC VIEWS
+# The sign-off SDC sources /opt/signoff/sdc.tcl for at_mean_arrival, which a chip's STA
+# lacks. Each mode is written again for each corner of HANDOFF_VIEWS with its budgets
+# resolved to numbers on the final layout, one session a view, after the extraction.
+HANDOFF_SDC_DIR ?= $(HANDOFF)
+HANDOFF_SDC_WORK ?= $(HARNESS)/sdc
+HANDOFF_SDC_RUNS := func_SS func_TT func_FF shift_SS shift_FF
+HANDOFF_SDC_KIT_RUNS := func_SS func_FF
+HANDOFF_SDC_TOLERANCE := 0.01
+HANDOFF_STA := sta -no_init -no_splash -threads 4 -exit
+HANDOFF_SDC_SESSION = HANDOFF_SDC_MODE=$(firstword $(subst _, ,$(1))) HANDOFF_SDC_CORNER=$(lastword $(subst _, ,$(1))) \
+  HANDOFF_SDC_NETLIST=$(BUILD)/final.v HANDOFF_SDC_SPEF=$(HANDOFF)/dbf_rc_$(if $(filter %_FF,$(1)),fast,slow).spef
+
+.PHONY: handoff-sdc handoff-sdc-check handoff-sdc-check-fails
+
+handoff-sdc:
+	mkdir -p $(HANDOFF_SDC_DIR)/logs
+	for view in $(HANDOFF_VIEWS); do \
+	  mode=$${view%:*}; corner=$${view#*:}; log=$(HANDOFF_SDC_DIR)/logs/sdc_$${mode}_$$corner.log; \
+	  HANDOFF_BUILD=$(BUILD) HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_SDC_DIR=$(HANDOFF_SDC_DIR) \
+	    $(HANDOFF_OPENROAD) scripts/handoff_sdc.tcl > $$log 2>&1 || { grep -v 'STA-1212\|STA-1010' $$log | tail -5; exit 1; }; \
+	  tail -1 $$log; \
+	done
+
+# Every port's setup and hold slack at each corner of each view, from the flat netlist
+# and its SPEF: once with the sign-off SDC read as the sign-off reads it (openroad, with
+# /opt/signoff/sdc.tcl), once with the plain view alone (sta, netlist, SPEF and Liberty),
+# both on the Liberty as the sign-off mends it. In func mode the plain view is also read
+# on the kit's Liberty as it stands, which a chip's STA may have, against the same runs.
+$(HANDOFF_SDC_WORK)/signoff_%.tsv: $(BUILD)/final.v $(HANDOFF)/dbf_rc_slow.spef $(HANDOFF)/dbf_rc_fast.spef \
+  constraints/func.sdc constraints/shift.sdc /opt/signoff/sdc.tcl scripts/handoff_sdc_check.tcl scripts/timer_liberty.tcl
+	mkdir -p $(@D)
+	HANDOFF_SDC_SIDE=signoff $(call HANDOFF_SDC_SESSION,$*) HANDOFF_SDC_OUT=$@ \
+	  $(HANDOFF_OPENROAD) scripts/handoff_sdc_check.tcl > $(@D)/signoff_$*.log 2>&1 || \
+	  { rm -f $@; grep -v 'STA-1212\|STA-1010' $(@D)/signoff_$*.log | tail -5; exit 1; }
+
+$(HANDOFF_SDC_WORK)/plain_%.tsv: $(HANDOFF_SDC_DIR)/dbf_%.sdc $(BUILD)/final.v $(HANDOFF)/dbf_rc_slow.spef \
+  $(HANDOFF)/dbf_rc_fast.spef scripts/handoff_sdc_check.tcl scripts/timer_liberty.tcl
+	mkdir -p $(@D)
+	HANDOFF_SDC_SIDE=plain $(call HANDOFF_SDC_SESSION,$*) HANDOFF_SDC_VIEW=$< HANDOFF_SDC_OUT=$@ \
+	  $(HANDOFF_STA) scripts/handoff_sdc_check.tcl > $(@D)/plain_$*.log 2>&1 || \
+	  { rm -f $@; grep -v 'STA-1212\|STA-1010' $(@D)/plain_$*.log | tail -5; exit 1; }
+
+$(HANDOFF_SDC_WORK)/kit_%.tsv: $(HANDOFF_SDC_DIR)/dbf_%.sdc $(BUILD)/final.v $(HANDOFF)/dbf_rc_slow.spef \
+  $(HANDOFF)/dbf_rc_fast.spef scripts/handoff_sdc_check.tcl scripts/timer_liberty.tcl
+	mkdir -p $(@D)
+	HANDOFF_SDC_SIDE=plain HANDOFF_SDC_LIBERTY=kit $(call HANDOFF_SDC_SESSION,$*) HANDOFF_SDC_VIEW=$< HANDOFF_SDC_OUT=$@ \
+	  $(HANDOFF_STA) scripts/handoff_sdc_check.tcl > $(@D)/kit_$*.log 2>&1 || \
+	  { rm -f $@; grep -v 'STA-1212\|STA-1010' $(@D)/kit_$*.log | tail -5; exit 1; }
+
+handoff-sdc-check: $(foreach run,$(HANDOFF_SDC_RUNS),$(HANDOFF_SDC_WORK)/signoff_$(run).tsv $(HANDOFF_SDC_WORK)/plain_$(run).tsv) \
+  $(foreach run,$(HANDOFF_SDC_KIT_RUNS),$(HANDOFF_SDC_WORK)/kit_$(run).tsv)
+	python3 scripts/handoff_sdc_check.py --tolerance $(HANDOFF_SDC_TOLERANCE) \
+	  $(foreach run,$(HANDOFF_SDC_RUNS),$(run):$(HANDOFF_SDC_WORK)/signoff_$(run).tsv:$(HANDOFF_SDC_WORK)/plain_$(run).tsv) \
+	  $(foreach run,$(HANDOFF_SDC_KIT_RUNS),$(run)_kit:$(HANDOFF_SDC_WORK)/signoff_$(run).tsv:$(HANDOFF_SDC_WORK)/kit_$(run).tsv) \
+	  > $(HANDOFF_SDC_WORK)/check.log; status=$$?; grep -v '^port ' $(HANDOFF_SDC_WORK)/check.log; exit $$status
+
+# A view with the setup budget of m_axis_* moved by 0.05 ps must fail on those ports
+# alone, and the sign-off SDC under the generator's first line, still sourcing
+# /opt/signoff/sdc.tcl, must be refused as a view and fail the comparison.
+HANDOFF_SDC_BAD := $(HANDOFF_SDC_WORK)/bad
+
+handoff-sdc-check-fails: $(HANDOFF_SDC_WORK)/signoff_func_SS.tsv
+	mkdir -p $(HANDOFF_SDC_BAD)
+	python3 tests/cases/handoff_sdc_break.py $(HANDOFF_SDC_DIR)/dbf_func_SS.sdc set_output_delay max '[get_ports m_axis_*]' 0.05 \
+	  $(HANDOFF_SDC_BAD)/dbf_func_SS.sdc
+	HANDOFF_SDC_SIDE=plain $(call HANDOFF_SDC_SESSION,func_SS) HANDOFF_SDC_VIEW=$(HANDOFF_SDC_BAD)/dbf_func_SS.sdc \
+	  HANDOFF_SDC_OUT=$(HANDOFF_SDC_BAD)/budget.tsv $(HANDOFF_STA) scripts/handoff_sdc_check.tcl > $(HANDOFF_SDC_BAD)/budget_sta.log 2>&1
+	python3 scripts/handoff_sdc_check.py --tolerance $(HANDOFF_SDC_TOLERANCE) \
+	  func_SS:$(HANDOFF_SDC_WORK)/signoff_func_SS.tsv:$(HANDOFF_SDC_BAD)/budget.tsv > $(HANDOFF_SDC_BAD)/budget.log; test $$? -eq 1
+	grep -q '^FAIL func SS setup m_axis_tdata\[5\]: sign-off [0-9.]* ps, plain [0-9.]* ps, delta -0.0500' $(HANDOFF_SDC_BAD)/budget.log
+	test $$(grep -c '^FAIL func SS setup m_axis_' $(HANDOFF_SDC_BAD)/budget.log) -eq 19
+	test $$(grep -c '^FAIL' $(HANDOFF_SDC_BAD)/budget.log) -eq 19
+	{ head -1 $(HANDOFF_SDC_DIR)/dbf_func_SS.sdc; cat constraints/func.sdc; } > $(HANDOFF_SDC_BAD)/sourcing.sdc
+	HANDOFF_SDC_SIDE=plain $(call HANDOFF_SDC_SESSION,func_SS) HANDOFF_SDC_VIEW=$(HANDOFF_SDC_BAD)/sourcing.sdc \
+	  HANDOFF_SDC_OUT=$(HANDOFF_SDC_BAD)/sourcing.tsv $(HANDOFF_STA) scripts/handoff_sdc_check.tcl > $(HANDOFF_SDC_BAD)/sourcing_sta.log 2>&1; \
+	  test $$? -ne 0
+	grep -q '^handoff sdc check: .*sourcing.sdc is not plain SDC: source /opt/signoff/sdc.tcl' $(HANDOFF_SDC_BAD)/sourcing_sta.log
+	python3 scripts/handoff_sdc_check.py --tolerance $(HANDOFF_SDC_TOLERANCE) \
+	  func_SS:$(HANDOFF_SDC_WORK)/signoff_func_SS.tsv:$(HANDOFF_SDC_BAD)/sourcing.tsv > $(HANDOFF_SDC_BAD)/sourcing.log; test $$? -eq 1
+	grep -q '^FAIL func SS: cannot read .*sourcing.tsv' $(HANDOFF_SDC_BAD)/sourcing.log
+
+# DATA SLEW
+# Signal nets over the data slew limit at SS and FF, on the final layout with its own
+# extraction. The report judges nothing. slew-check judges only the nets driven by
+# the instances that SLEW_DRIVERS matches, and fails on any of them over the limit.
+SLEW_LIMIT ?= 200
+SLEW_DIR ?= $(BUILD)/reports
+SLEW_DRIVERS ?=
+SLEW_RUN = SLEW_DB=$(BUILD)/final.odb SLEW_SPEF=$(BUILD)/final.spef SLEW_MODE=func
+
+.PHONY: slew-report slew-check slew-check-fails
+
+slew-report:
+	mkdir -p $(SLEW_DIR)
+	for corner in SS FF; do \
+	  log=$(SLEW_DIR)/slew_func_$$corner.log; \
+	  $(SLEW_RUN) SLEW_CORNER=$$corner SLEW_LIMIT=$(SLEW_LIMIT) SLEW_OUT=$(SLEW_DIR)/slew_func_$$corner.rpt \
+	    $(OPENROAD) scripts/slew_report.tcl > $$log 2>&1 || { tail -5 $$log; exit 1; }; \
+	  tail -1 $$log; \
+	done
+
+slew-check:
+	@test -n "$(SLEW_DRIVERS)" || { echo "slew check: SLEW_DRIVERS names no instances"; exit 1; }
+	mkdir -p $(SLEW_DIR)
+	status=0; \
+	for corner in SS FF; do \
+	  log=$(SLEW_DIR)/slew_check_$$corner.log; \
+	  $(SLEW_RUN) SLEW_CORNER=$$corner SLEW_LIMIT=$(SLEW_LIMIT) SLEW_DRIVERS='$(SLEW_DRIVERS)' \
+	    SLEW_OUT=$(SLEW_DIR)/slew_check_$$corner.rpt $(OPENROAD) scripts/slew_report.tcl > $$log 2>&1 || status=1; \
+	  grep -E '^(FAIL|slew )' $$log || tail -5 $$log; \
+	done; \
+	exit $$status
+
+# Tap 11's placement buffers judged at FF against 250 ps, under the 293.4 ps of their
+# worst net on the 1.0 layout, must fail on that net alone.
+slew-check-fails:
+	mkdir -p $(SLEW_DIR)
+	$(SLEW_RUN) SLEW_CORNER=FF SLEW_LIMIT=250 SLEW_DRIVERS='u_weight/g_tap[11].u_tap/place*' \
+	  SLEW_OUT=$(SLEW_DIR)/slew_check_fails.rpt $(OPENROAD) scripts/slew_report.tcl \
+	  > $(SLEW_DIR)/slew_check_fails.log 2>&1; test $$? -eq 1
+	grep -q '^FAIL u_weight/g_tap\[11\]\.u_tap/net1661 293\.4 ps' $(SLEW_DIR)/slew_check_fails.log
+	grep -q '^slew check: func FF, 1 of ' $(SLEW_DIR)/slew_check_fails.log
+
+# PORT ARCS AGAINST 1.0
+# Every setup, hold and clock-to-output arc of the func Liberty at SS and FF, against
+# the committed 1.0 views. A view with one setup arc moved by 3 ps must fail on it.
+LIBERTY_BEFORE ?= views/1.0
+LIBERTY_LIMIT := 2.0
+
+.PHONY: liberty-compare liberty-compare-fails
+
+liberty-compare:
+	python3 scripts/liberty_compare.py --limit $(LIBERTY_LIMIT) --table $(HANDOFF)/liberty_compare.tsv \
+	  SS:$(LIBERTY_BEFORE)/dbf_func_SS.lib:$(HANDOFF)/dbf_func_SS.lib FF:$(LIBERTY_BEFORE)/dbf_func_FF.lib:$(HANDOFF)/dbf_func_FF.lib
+
+liberty-compare-fails:
+	mkdir -p $(HANDOFF)/bad
+	python3 tests/cases/liberty_move_arc.py $(HANDOFF)/dbf_func_SS.lib 's_axis_tdata[5]' setup_rising 3.0 $(HANDOFF)/bad/dbf_func_SS.lib
+	python3 scripts/liberty_compare.py --limit $(LIBERTY_LIMIT) SS:$(LIBERTY_BEFORE)/dbf_func_SS.lib:$(HANDOFF)/bad/dbf_func_SS.lib \
+	  > $(HANDOFF)/bad/liberty_compare.log; test $$? -eq 1
+	grep -q '^FAIL SS s_axis_tdata\[5\] setup_rising: moved 3' $(HANDOFF)/bad/liberty_compare.log
+	test `grep -c '^FAIL' $(HANDOFF)/bad/liberty_compare.log` -eq 1
+
+# ECO1
+# The functional ECO of release 1.1 runs on the routed 1.0 database. Its RTL and
+# bench are the 1.0 files with the patches in eco/ applied to a copy.
+ECO1 := build/dbf_eco1
+ECO1_SRC := $(ECO1)/src
+
+.PHONY: eco1-src eco1-bench-fails eco1-synth eco1-netlists eco1 eco1-extract eco1-eco eco1-finish eco1-handoff
+
+eco1-src:
+	rm -rf $(ECO1_SRC)
+	mkdir -p $(ECO1_SRC)
+	cp -r rtl tb $(ECO1_SRC)/
+	patch -s -p1 -d $(ECO1_SRC) < eco/eco1_rtl.patch
+	test ! -s eco/eco1_bench.patch || patch -s -p1 -d $(ECO1_SRC) < eco/eco1_bench.patch
+
+# The steps that eco1 adds to the bench must fail on the 1.0 RTL: the clk reset steps
+# of resets and bist, and the ring reset steps of bist_fault.
+ECO1_ON_RELEASE := $(ECO1)/bench_on_1.0
+
+eco1-bench-fails: eco1-src
+	mkdir -p $(ECO1_ON_RELEASE)
+	python3 tests/cases/eco1_bench_on_release.py $(ECO1_ON_RELEASE)
+	signoff run $(ECO1_ON_RELEASE)/dbf.toml --only design,bench -j $(THREADS) --out $(ECO1_ON_RELEASE)/signoff \
+	  > $(ECO1_ON_RELEASE)/signoff.log 2>&1; test $$? -eq 1
+	grep -q 'fail run/test=resets: BENCH FAIL: .* clk reset released at hand-back' $(ECO1_ON_RELEASE)/signoff.log
+	grep -q 'fail run/test=bist: BENCH FAIL: .* clk reset released at hand-back' $(ECO1_ON_RELEASE)/signoff.log
+	grep -q 'fail run/test=bist_fault.*BENCH FAIL: .* ring reset released at hand-back' $(ECO1_ON_RELEASE)/signoff.log
+	test `grep -c '^ *fail run/' $(ECO1_ON_RELEASE)/signoff.log` -eq 3
+
+# The patched copy is synthesized with the 1.0 settings, so that every unchanged
+# module comes out gate for gate as in 1.0.
+ECO1_ORFS_WORK := $(abspath build/orfs_eco1)
+ECO1_ORFS_RESULTS := $(ECO1_ORFS_WORK)/results/asap7/dbf/base
+ECO1_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath eco/eco1_config.mk) WORK_HOME=$(ECO1_ORFS_WORK) \
+  NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)'
+ECO1_SYNTH_RUN := $(ECO1_ORFS) clean_synth && $(ECO1_ORFS) synth \
+  && cp $(ECO1_ORFS_RESULTS)/1_2_yosys.v $(ECO1)/1_synth.v \
+  && cp $(ECO1_ORFS_RESULTS)/1_synth.sdc $(ECO1)/1_synth.sdc
+
+eco1-synth: eco1-src
+	@BUILD_DIR=$(ECO1) STAGE_INPUTS="$(patsubst rtl/%,$(ECO1_SRC)/rtl/%,$(RTL)) flow/config.mk eco/eco1_config.mk constraints/func.sdc" \
+	  STAGE_SETTINGS="$(DONT_USE)" $(STAGE) 1_synth $(ECO1)/1_synth.v bash -c "$(ECO1_SYNTH_RUN)"
+
+# Both synthesized netlists as databases, for the ECO to walk.
+eco1-netlists: eco1-synth synth
+	@BUILD_DIR=$(ECO1) ECO_NETLIST=$(ECO1)/1_synth.v ECO_NETLIST_DB=$(ECO1)/1_synth.odb \
+	  STAGE_INPUTS="$(ECO1)/1_synth.v $(SETUP) eco/eco1_netlist.tcl" \
+	  $(STAGE) 1_synth_db $(ECO1)/1_synth.odb $(OPENROAD) eco/eco1_netlist.tcl
+	@BUILD_DIR=$(ECO1) ECO_NETLIST=$(BUILD)/1_synth.v ECO_NETLIST_DB=$(ECO1)/1_0_synth.odb \
+	  STAGE_INPUTS="$(BUILD)/1_synth.v $(SETUP) eco/eco1_netlist.tcl" \
+	  $(STAGE) 1_0_synth_db $(ECO1)/1_0_synth.odb $(OPENROAD) eco/eco1_netlist.tcl
+
+# The ECO itself, on the final 1.0 database. From its route on, the 1.0 flow's own
+# extraction, ECO rounds and finishing run on the ECO's build folder.
+eco1: eco1-netlists finish
+	@BUILD_DIR=$(ECO1) ECO_START=$(BUILD)/final.odb \
+	  STAGE_INPUTS="$(BUILD)/final.odb $(ECO1)/1_synth.odb $(ECO1)/1_0_synth.odb constraints/func.sdc constraints/shift.sdc $(SETUP) eco/eco1.tcl" \
+	  $(STAGE) eco1 $(ECO1)/5_route.odb $(OPENROAD) eco/eco1.tcl
+
+eco1-extract: eco1
+	@BUILD_DIR=$(ECO1) STAGE_INPUTS="$(ECO1)/5_route.odb $(SETUP) flow/extract.tcl" \
+	  $(STAGE) 6_0_extract $(ECO1)/5_route.spef $(OPENROAD) flow/extract.tcl
+
+eco1-eco: eco1-extract
+	@BUILD_DIR=$(ECO1) STAGE_INPUTS="$(ECO1)/5_route.odb $(ECO1)/5_route.spef constraints/func.sdc constraints/shift.sdc $(SETUP) flow/eco.tcl flow/report_timing.tcl" \
+	  ECO_ROUND=1 $(STAGE) 6_1_eco $(ECO1)/6_1_eco_route.odb $(OPENROAD) flow/eco.tcl
+	@BUILD_DIR=$(ECO1) STAGE_INPUTS="$(ECO1)/6_1_eco_route.odb $(ECO1)/6_1_eco_route.spef constraints/func.sdc constraints/shift.sdc $(SETUP) flow/eco.tcl flow/report_timing.tcl" \
+	  ECO_ROUND=2 $(STAGE) 6_2_eco $(ECO1)/6_2_eco_route.odb $(OPENROAD) flow/eco.tcl
+
+eco1-finish: eco1-eco
+	@BUILD_DIR=$(ECO1) STAGE_INPUTS="$(ECO1)/6_2_eco_route.odb constraints/func.sdc $(SETUP) flow/finish.tcl" \
+	  $(STAGE) 6_final $(ECO1)/final.gds $(OPENROAD) flow/finish.tcl
+
+eco1-handoff: eco1-finish
+	@$(MAKE) --no-print-directory handoff-views BUILD=$(ECO1)
+
+# The own checks on the ECO'd layout read its final database, and hold the nets that
+# its new cells drive to the data slew limit.
+ECO1_CHECKS := BUILD=$(ECO1) CHECK_DB=$(ECO1)/final.odb DESIGN_JSON=eco/eco1_design.json OWN_WORK=build/own/eco1 \
+  SIGNOFF_OUT=build/signoff/dbf_eco1 OWN_EXTRA='slew-check liberty-compare liberty-compare-fails' SLEW_DRIVERS='eco1_* u_ctrl/u_sync_bist_captured/*'
 
 # PICTURES
 # The pictures are always redrawn, so that a BUILD from another run never leaves stale ones.

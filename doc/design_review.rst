@@ -93,3 +93,43 @@ Second review
      - high
      - The port flops reset from the synchronizer output and all other logic one edge later, so a transfer on the first edge of reset still reaches live logic and is then cleared with it.
      - ``resets`` (port levels from the first edge of reset, transfers around reset)
+
+Review of the functional ECO eco1
+---------------------------------
+
+The work order of release 1.1 was reviewed against the requirements, the released RTL and the sign-off documentation before it went out, and each finding was fixed in the order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ER1
+     - The bench already has twelve runs, the most that the design check allows, and extra benches do not count at a release, so a thirteenth run for the reset cases fails the design check.
+     - high
+     - The reset steps join the existing resets, bist and bist_fault runs, and all runs together stay under 40 seconds (8.6 s).
+     - design and bench checks of dbf and dbf_eco1 (run 16)
+   * - ER2
+     - The ring reset loses the result when released up to about two ring cycles before the acknowledge rises. A window that starts one cycle before leaves releases between one and two cycles untested, and a minimal patch can leave them broken.
+     - high
+     - The steps run from three ring cycles before the acknowledge to three after, at two phases of ring_clk against clk.
+     - ``resets``, ``bist`` and ``bist_fault`` steps, failing on the 1.0 RTL and passing on the patched copy (run 16)
+   * - ER3
+     - The patched synthesis maps new flops to plain flops. Nothing swaps or stitches them, the scan check read the 1.0 placed database, and equivalence and gate simulation hold scan_en at 0.
+     - high
+     - Every added flop becomes a scan flop in a chain of its own clock, never next to a synchronizer's first stage. The own checks read the ECO'd database, judge utilization without fill, and fail on a flop outside the chains that the scan plan does not list.
+     - ``make own-checks`` on the ECO'd layout (check-floorplan, check-floorplan-fails, scan-shift), run 16
+   * - ER4
+     - dbf.toml's rebuilt check compares views/ with the 1.0 layout's views. Once views/ holds the ECO'd views, the 1.0 configuration fails on any moved arc or clock arrival.
+     - medium
+     - The ECO'd views replace views/. The 1.0 views, rebuilt with the hand-off corrections, move to views/1.0/, which dbf.toml names.
+     - rebuilt checks of both configurations in one clean-checkout make signoff (run 17)
+   * - ER5
+     - runs/signoff.csv holds only dbf's rows, so the clean-checkout run fails dbf_eco1's record check, and recording in the release run makes it not applicable.
+     - medium
+     - dbf_eco1 is recorded once on the ECO'd layout and the file committed before the clean-checkout and release runs, which then compare and write nothing.
+     - record check in the clean-checkout run (run 17) and the release run (run 17r)

@@ -8,7 +8,7 @@ Every figure that comes from layout or simulation is collected in the table unde
 Hand-off views
 --------------
 
-``make handoff`` builds the views from the last layout and its sign-off run and writes them to ``build/dbf/handoff/``. The small text views are also committed under ``views/``. The sign-off ``rebuilt`` check compares each committed view with the one just built and allows Liberty figures to differ by 1% or 0.5 ps. Only the views that the ``[[rebuilt]]`` entries of the sign-off configuration name are held equal, so a committed view that is missing there can go stale.
+``make handoff`` builds the views from the 1.0 layout and its sign-off run and writes them to ``build/dbf/handoff/``, and ``make eco1-handoff`` does the same for the ECO'd layout of release 1.1 in ``build/dbf_eco1/handoff/``. The small text views of release 1.1 are committed under ``views/``, and those of the 1.0 layout, rebuilt with the corrections of release 1.1, under ``views/1.0/``. The sign-off ``rebuilt`` check compares each committed view with the one just built and allows Liberty figures to differ by 1% or 0.5 ps. Only the views that the ``[[rebuilt]]`` entries of the sign-off configuration name are held equal, so a committed view that is missing there can go stale.
 
 .. list-table::
    :header-rows: 1
@@ -19,15 +19,15 @@ Hand-off views
    * - Layout
      - GDS of the final layout. The eight SRAMs are the cell ``fakeram_256x64`` without shapes (as in every run), and the chip merges the memory layout when it streams out.
    * - Abstract
-     - LEF macro of the bounding box. The L is drawn as an OVERLAP shape, so the chip can place into the notch, and no obstruction lies in the notch. Signal pins and the M9 supply pins are as in the layout.
+     - LEF macro of the bounding box. The L is drawn as an OVERLAP shape, so the chip can place into the notch, and no obstruction lies in the notch. Signal pins and the M9 supply pins are as in the layout. M1 to M7 are obstructed over the L except for a gap round each signal pin as wide as the layer's spacing to wide metal (72 nm on M4 and M5), so that the chip's router can reach the pin from outside the block. With the one-pitch gap of release 1.0 (48 nm) the detailed router found no access point (``make handoff-pin-access``).
    * - Timing
-     - Liberty of the func mode at SS, TT and FF and of the shift mode at SS and FF.
+     - Liberty of the func mode at SS, TT and FF and of the shift mode at SS and FF. From release 1.1 the views are timed with the clock gates' falling arc read without its ``when`` condition, as sign-off reads it. With the kit's files as they stand, no rising edge passes a clock gate held open in shift mode, and the 1.0 shift views had lost every register behind a gate. The func views are the same either way.
    * - Netlists
      - The final netlist with scan chains and BIST, which the gate-level runs use, and the same netlist with supply pins.
    * - Parasitics
      - SPEF at the slow and the fast RC corner.
    * - Constraints
-     - The SDC of each mode, func and shift.
+     - Plain SDC of each mode at each corner of the Liberty views (``dbf_func_SS.sdc`` and so on), with the budgets resolved to numbers from the layout's clock arrival at that corner. They need only the netlist, the SPEF and the kit's Liberty, and give the same port slacks as the sign-off SDC within 0.01 ps (``make handoff-sdc-check``). Shift mode needs the mended clock gate arcs described under Timing.
    * - Pin order
      - A text list of the pins along each edge, in the order that ``flow/pin_order.tcl`` sets.
    * - Power

@@ -241,13 +241,13 @@ Two requests can meet on one register, one SRAM bank or one handshake. The table
      - dbf_ctrl, staging and settle. Active registers in dbf_amp_weight, dbf_weight and dbf_edge.
      - none
    * - rst_n during a BIST run
-     - The run is lost. START is still held, so the filter domain takes it again after the reset and runs it in full. The result register keeps its last value.
+     - The run is lost. START is still held, so the filter domain takes it again 32 cycles after the reset and runs it in full. The result register keeps its last value.
      - dbf_ctrl, bist_stop, bist_run and bist_ack. dbf_bist, result (no reset).
      - bist (clk reset 1,000 cycles into a run)
-   * - rst_n within about two ring cycles after the BIST acknowledge rises
-     - If the ring has not seen the acknowledge, the run is repeated as in the row above. If it has, it captures the result, clears START and sets BIST_DONE, while the filter domain may still see START after its reset and run again. The stream then stops for a second run that nobody requested, STATUS shows BIST_DONE without BIST_BUSY, and the second result replaces BIST_RESULT when it is handed back.
-     - dbf_ctrl, bist_take from bist_req_sync. dbf_ring, bist_ack_rise.
-     - none
+   * - rst_n around the BIST acknowledge
+     - If the ring has not seen the acknowledge, the run is repeated as in the row above and its result is captured. If it has, it captures the result, clears START and sets BIST_DONE, and the filter domain, whose START synchronizer stays in reset for 32 cycles after the reset, sees START low and does not run again. Either way exactly one result is captured, and BIST_DONE never reads 1 while the stream is stopped for a run. Release 1.0 started a second run in this case.
+     - dbf_ctrl, u_sync_bist held in reset by bist_held. dbf_ring, bist_ack_rise.
+     - resets and bist (clk reset released in steps of 3 clk cycles from 36 cycles before the acknowledge to 36 after, at two phases of ring_clk)
    * - ring_rst_n during a packet
      - The packet is lost and ring_out_valid is low. The filter domain keeps running.
      - dbf_ring, ring_out_valid
@@ -257,9 +257,9 @@ Two requests can meet on one register, one SRAM bank or one handshake. The table
      - dbf_ring, commit_req and u_sync_commit_ack. dbf_ctrl, commit_held.
      - resets (ring reset in each of ten ring cycles after COMMIT, and inside the load span)
    * - ring_rst_n during a BIST run
-     - The run completes and START, BIST_DONE and BIST_RESULT clear. The result is captured only if the acknowledge rises after the ring has resampled it, at edge R+2 or later. A run whose acknowledge rises earlier is not captured: BIST_DONE and BIST_RESULT stay 0 and BIST_BUSY reads 0, so software sees no result and starts again.
-     - dbf_ring, u_sync_bist_ack (reset to 1), bist_ack_last and bist_ack_rise
-     - none
+     - The run completes and START, BIST_DONE and BIST_RESULT clear, and BIST_BUSY reads 0 while the run goes on. The filter domain holds its acknowledge until BIST_DONE comes back, and the ring takes an acknowledge that is high after its reset as a rising edge, so the result is captured and BIST_DONE reads 1, however long the reset. In release 1.0 a run whose acknowledge rose less than about two ring cycles after the reset's release, or during the reset, was not captured.
+     - dbf_ring, u_sync_bist_ack (reset to 0), bist_ack_last and bist_ack_rise. dbf_ctrl, u_sync_bist_captured.
+     - bist_fault (ring reset released in 1.25 ns steps from 31.25 ns before the acknowledge to 31.25 ns after, at two phases, and three releases earlier in the run)
    * - Both resets
      - Each domain as in the rows above. The active registers hold their defaults and no request is pending.
      - dbf_reset_sync in each domain

@@ -188,7 +188,7 @@ The ring writes shadow registers on ring_clk. The filter domain holds an active 
 3. The ring domain sees the acknowledge through its own synchronizer and clears PENDING.
 4. The filter domain lowers the acknowledge once the last load has been made and the request has fallen.
 
-The filter domain holds its acknowledge high for at least 32 clk cycles, even when the request has already fallen (after a ring reset), so that the ring domain always samples it. BUSY is PENDING or the synchronized acknowledge, and it also stays high for three ring_clk cycles after PENDING falls. A clk reset inside the handshake drops the acknowledge while the filter may still see the request and take it again, and that second acknowledge reaches the ring within two cycles of PENDING falling, so BUSY never shows a false gap. BIST_BUSY follows START the same way. While BUSY the ring refuses every shadow write and COMMIT, so the shadow holds still from the request to the last load. The acknowledge synchronizer in the ring domain resets to 1, so after a ring reset the ring stays BUSY until it has resampled the acknowledge.
+The filter domain holds its acknowledge high for at least 32 clk cycles, even when the request has already fallen (after a ring reset), so that the ring domain always samples it. BUSY is PENDING or the synchronized acknowledge, and it also stays high for three ring_clk cycles after PENDING falls. A clk reset inside the handshake drops the acknowledge while the filter may still see the request and take it again, and that second acknowledge reaches the ring within two cycles of PENDING falling, so BUSY never shows a false gap. BIST_BUSY follows START the same way. While BUSY the ring refuses every shadow write and COMMIT, so the shadow holds still from the request to the last load. The commit acknowledge synchronizer in the ring domain resets to 1, so after a ring reset the ring stays BUSY until it has resampled the acknowledge. The BIST handshake differs in its last phase, as described under Memory BIST.
 
 Apply points
 ~~~~~~~~~~~~
@@ -226,7 +226,11 @@ M4       down: read 1, write 0  512
 M5       up: read 0             256
 =======  =====================  ======
 
-Data is all zeros or all ones over the full 64 bits. Every read is compared, and a mismatch sets that bank's fail bit. At the end the filter domain loads the eight fail bits into a result register that has no reset, raises its acknowledge and lets the stream go on. The ring domain captures the result into BIST_RESULT when it sees the acknowledge rise, which is a qualified crossing because the result has held still since before the acknowledge rose. It then sets BIST_DONE and clears START, and the filter domain lowers its acknowledge when it sees START low.
+Data is all zeros or all ones over the full 64 bits. Every read is compared, and a mismatch sets that bank's fail bit. At the end the filter domain loads the eight fail bits into a result register that has no reset, raises its acknowledge and lets the stream go on. The ring domain captures the result into BIST_RESULT when it sees the acknowledge rise, which is a qualified crossing because the result has held still since before the acknowledge rose. It then sets BIST_DONE and clears START.
+
+The filter domain lowers its acknowledge when it sees BIST_DONE high through a two-flop synchronizer of its own. BIST_DONE is set only by a capture, so the acknowledge stands until the result has been taken, however long a ring reset lasts. The ring's acknowledge synchronizer and edge register reset to 0, so an acknowledge that is still high after a ring reset belongs to a run whose result has not been captured and is taken as a rising edge. Its settle count resets to 2, so BIST_BUSY reads 1 for the two cycles that the synchronizer needs after a ring reset, as in the commit handshake.
+
+After a clk reset the filter domain holds its START synchronizer in reset for 32 clk cycles. A clk reset shortly after the acknowledge rose can leave the ring capturing the result and clearing START up to two ring cycles (22.5 clk cycles) plus the synchronizer after the acknowledge fell. Until START has fallen the filter domain must not take it again, or it would start a second run that nobody asked for. 32 cycles after the reset ends cover that with one ring cycle of margin, because the reset itself lasts at least four cycles.
 
 A run takes 2,560 cycles plus the drain and a few cycles of pipeline, about 2.4 us at 889 ps. The line buffer contents are lost, and the next frame's first two rows rewrite them before any unmasked use.
 
@@ -240,7 +244,7 @@ In the filter domain the port flops (s_axis_tready, m_axis_tvalid) reset from th
 ================  ==========================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================
 Reset             Effect
 ================  ==========================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================
-rst_n alone       Every frame in flight is lost and the input stage is between frames. The active registers return to their defaults and the error bits clear. Both acknowledges fall. A COMMIT not yet taken (PENDING still high) is taken again once the reset ends. A set already taken, whose PENDING has fallen, is lost and must be committed again. A BIST run in progress is lost and, with START still high, runs again. The BIST result register keeps its last value.
+rst_n alone       Every frame in flight is lost and the input stage is between frames. The active registers return to their defaults and the error bits clear. Both acknowledges fall. A COMMIT not yet taken (PENDING still high) is taken again once the reset ends. A set already taken, whose PENDING has fallen, is lost and must be committed again. A BIST run in progress is lost and, with START still high, runs again from 32 cycles after the reset. A run whose acknowledge the ring has seen is captured once and not run again. The BIST result register keeps its last value.
 ring_rst_n alone  PENDING, START, BIST_DONE, BIST_RESULT, REFUSED and GEOMETRY_ERROR clear. The shadow registers keep their data. A set that the filter domain has taken is still loaded in full, and the ring stays BUSY until the filter domain's acknowledge has fallen. A COMMIT not yet taken may or may not be applied, so software commits again after a ring reset. A BIST run in progress completes and its result is captured. BIST_BUSY reads 0 meanwhile, because the ring no longer holds START, and BIST_DONE reads 1 once the result arrives.
 both              Each domain as above. The active registers hold their defaults and no request is pending.
 ================  ==========================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================
@@ -263,13 +267,20 @@ The RTL is frozen at TAPS = 13, with the content it has had since commit 1983289
 
 One change has been made since. The divider carried bit 0 of the divisor twice, in ``divisor_q`` and in ``divisor_times_three_q`` (3M and M share bit 0). Synthesis merged the two registers, and the sign-off ``rtl`` item then left the divider's pipeline unpaired and reported 75 registers as differing on the layouts of runs 08 to 10. The divider now keeps 3M from bit 1 up and takes bit 0 from the divisor register. The function is unchanged, the design loses six flip-flops, and the ``rtl`` item passes on the new netlist.
 
+Release 1.1 changes the BIST handshake by the functional ECO eco1, made on the signed-off 1.0 layout (``eco/``). Its reason is a failing test. Steps that move the ring reset release and the clk reset across the acknowledge, a quarter ring cycle or less apart from three ring cycles before it to three after, at two phases of ring_clk against clk, fail on the 1.0 RTL (run 16):
+
+- A ring reset released from 19.9 ns before the acknowledge rises to 31.3 ns after it loses the result, in 42 of 54 steps. BIST_DONE and BIST_RESULT stay 0. The ring's acknowledge synchronizer and edge register reset to 1, so an acknowledge already high at the release never shows an edge, and one that rises during the reset falls 32 clk cycles later, before the ring can see it.
+- A clk reset released from 5.3 to 24.0 ns after the acknowledge rises starts a second run in 12 of 50 steps. The ring has seen the acknowledge, captures the result and clears START, but the filter domain samples START again before it has fallen.
+
+eco1 makes the changes described under Memory BIST: the acknowledge falls on BIST_DONE, the ring's BIST acknowledge synchronizer resets to 0, and the START synchronizer is held in reset for 32 cycles after a clk reset. It adds two flip-flops (the BIST_DONE synchronizer) and changes the next state of twelve others. The 1.0 RTL, bench and flow stay as they are, so that make still rebuilds the 1.0 layout, and the RTL and bench changes are patches that make applies to a copy.
+
 Physical plan
 -------------
 
 Outline and utilization
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The block is an L: a bounding box 1.6 times as wide as it is tall, with the north-east corner (40% of the width, 45% of the height) left to the sensor-interface receiver. The L therefore covers 1 - 0.40 x 0.45 = 0.82 of the box. Utilization is 53% of the L, counting cells, taps and macros.
+The block is an L: a bounding box 1.6 times as wide as it is tall, with the north-east corner (40% of the width, 45% of the height) left to the sensor-interface receiver. The L therefore covers 1 - 0.40 x 0.45 = 0.82 of the box. Utilization is 53% of the L, counting cells, taps and macros, on the placed design. The clock tree, hold repair and ECOs add to it after placement, so a routed layout is held to 52% to 56% (release 1.0: 53.2% placed, 54.5% routed), with fill and decap cells not counted.
 
 The first outline was 220 x 137.5 um, sized for about 7,500 um2 of standard cells. The final one was set at RTL freeze from the placed design of the frozen RTL (run 04, after placement and repair):
 
@@ -328,6 +339,24 @@ wire                   0.2 fF per um        counted on the half perimeter of a g
 - Each clock pin has a BUFx12 beside it, which drives the wire to the tree's root, because the port's BUFx2 budget driver took 105 ps and a 227 ps edge over that wire in run 10.
 
 Run 10 used the builder's own settings: it hung up to 187 registers over 130 um on one ICGx1, built trees below the gates and clocked them up to 144 ps ahead of the registers that drive their enables, and it needed 3,917 hold buffers at the tree stage, 3,632 of them on scan links between branches. The tree above and the scan order by clock gate replace that. Insertion delay and skew per clock, mode and corner on the final layout come from ``make clock-report``, and the figures are in the run records.
+
+Data slew
+~~~~~~~~~
+
+Every signal net should be held to a slew of 200 ps at SS and at FF. The flow's electrical repair works to the Liberty limit of 320 ps, which is the edge of the characterized tables and not a design target. Release 1.0 was built before this limit was set and keeps nets above it (Verification, Known weaknesses). The cells that the functional ECO eco1 adds are held to it.
+
+A data edge is commonly kept under a quarter to a third of the clock period at the slow corner, which at 889 ps is 222 to 296 ps. The ASAP7 tables favour the lower end. Their input slews run from 5 to 320 ps on points that double, so the last step, from 160 to 320 ps, is a single linear interpolation across a doubling of slew, and every delay above 320 ps is extrapolated. Across that step the A to Y rise delay of NAND2x1_ASAP7_75t_R at SS and 2.88 fF grows from 76.6 to 104.9 ps. Slow edges also keep both networks of the gates they drive conducting for longer, which adds short-circuit power. As for the clock tree, the limit keeps 10% under the chosen figure on extracted wires.
+
+=======================  ======
+Figure                   Slew
+=======================  ======
+Liberty table edge       320 ps
+third of the period      296 ps
+quarter of the period    222 ps
+limit, 0.9 x 222         200 ps
+=======================  ======
+
+The FF tables have the same slew points. Where the slew of a net comes from its wire, FF reads higher than SS, because the FF pin capacitances are larger on the same extraction. On release 1.0, u_weight/g_tap[11].u_tap/net1661 carries 59.8 fF and reaches 274.1 ps at SS, and 69.2 fF and 293.4 ps at FF. The same 200 ps therefore holds at FF. The scan enable tree switches only in shift mode, but it is held to the limit as well, because its edges enter the same tables at the scan enable pins. ``make slew-report`` lists the nets over the limit at both corners.
 
 Timing budgets
 ~~~~~~~~~~~~~~

@@ -15,24 +15,34 @@ geometry    widths 16 to 1,024 and heights 8 and up, both banks of a slot, bubbl
 backtoback  equal, wider and narrower next frames and a late first pixel, with pixels per cycle for each
 commit      sets racing the frame boundary cycle by cycle, sets before the first frame and in gaps, COMMIT while BUSY, AMP_SHIFT with its table
 errors      short and long lines, TUSER inside a frame, pixels between frames, too many lines, status bits
-resets      each reset alone and both, at minimum length, in each cycle of a commit handshake, first access after each
-bist        START during back-to-back frames, DONE right after START, START twice, clk reset during a run
-bist_fault  stuck-at, transition and coupling faults, one in each of the eight banks; exact per-bank result
+resets      each reset alone and both, at minimum length, in each cycle of a commit handshake, first access after each; release 1.1: clk reset across the BIST acknowledge, phase 0
+bist        START during back-to-back frames, DONE right after START, START twice, clk reset during a run; release 1.1: clk reset across the acknowledge, phase 1
+bist_fault  stuck-at, transition and coupling faults, one in each of the eight banks; exact per-bank result; release 1.1: ring reset across the acknowledge
 vectors     the reference model's five frames
 workload    the 1,024 x 40 power-virus frame; pixels per cycle; activity for power
 apply       staged and all-at-once loads of every register across back-to-back frames; BUSY timing; a set written right after BUSY clears
 ==========  ===================================================================================================================================
+
+Release 1.1 adds steps to three runs through the bench patch of eco1 (``eco/eco1_bench.patch``), so that the run count stays at twelve. Each step places a BIST run against ring_clk by holding back the last pixel of a 16 x 8 frame, and predicts the acknowledge from a calibration run without reset, since the stream resumes as the acknowledge rises (2,616 cycles after the take). A monitor records every span of s_axis_tready low, and STATUS is read once a ring cycle.
+
+- The clk reset steps (resets and bist, 25 each) release a four-cycle reset every 3 clk cycles from 36 cycles before the acknowledge to 36 after, with the acknowledge 2.5 ns (resets) or 7.5 ns (bist) after a ring edge. Each step checks that BIST_DONE never reads 1 while the stream is stopped, that no stop starts after BIST_DONE has read 1, that the last stop is a full run, and that the run ends with BIST_DONE, BIST_RESULT 00 and BIST_BUSY low.
+- The ring reset steps (bist_fault, 51) release a four-cycle ring reset every 1.25 ns from 31.25 ns before the acknowledge to 31.25 ns after, half of them an eighth of a ring cycle off the others, and three more earlier in the run. Each checks one stop, and BIST_DONE with the faulted result ff within 25 reads.
+
+On the 1.0 RTL these steps fail in 12 of 50 clk steps and 42 of 54 ring steps (run 16). On the patched RTL every step passes. The twelve runs take 8.6 s together on Verilator, against 5.2 s before.
 
 Own checks
 ----------
 
 Sign-off is the ``signoff`` command. These project scripts cover what it does not:
 
-- scripts/check_floorplan.tcl: utilization over the L, the notch, pin edges, SRAM orientation, scan chains and enables, routing layers, SLVT share. ``make check-floorplan-fails`` shows it failing on settings that route signals on M9.
+- scripts/check_floorplan.tcl: utilization over the L (fill left out, so that a final layout is judged as a placed one), the notch, pin edges, SRAM orientation, scan chains and enables, flops outside the chains that the scan plan does not list, routing layers, SLVT share. ``make check-floorplan-fails`` shows it failing on settings that route signals on M9, and on a database with one plain flop added outside the chains.
 - scripts/scan_shift.sh: traces every chain in a netlist and shifts an LFSR pattern through all eight in shift mode. ``make scan-shift-fails`` shows it failing on a cut link and on a scan enable tied low.
 - scripts/four_state.sh: an Icarus run in which no control output may be unknown after minimum-length resets. ``make four-state-fails`` shows it failing with a reset left undriven.
 - scripts/module_equiv.py: proves the synthesized divider (u_div) and adder trees (u_tree) equal to their RTL modules with Yosys, by induction eight cycles deep, with the clock gates modelled as plain gates on both sides. It stood in for the sign-off ``rtl`` item while that item could not pair the divider's registers (runs 08 to 10), and it is kept beside it. ``make module-equiv-fails`` shows the proof failing when two divider flops swap their inputs.
 - scripts/chip_harness.tcl: reads the hand-off LEF and Liberty into a small top, places dbf as a macro and compares every port's setup slack at SS and hold slack at FF with the flat netlist's under the same SDC, within 5 ps. ``make handoff-check-fails`` shows it failing on a Liberty with one arc removed and on a LEF pin moved to the notch edge.
+- scripts/handoff_sdc_check.tcl and .py: time every port of the flat netlist with its SPEF once under the sign-off SDC and once under each plain SDC view, and require equal slacks within 0.01 ps. ``make handoff-sdc-check-fails`` shows it failing on a view with one budget moved by 0.05 ps and on a view that still sources the sign-off environment.
+- scripts/pin_access.tcl: routes a buffer outside the block to every signal pin of the LEF abstract with the detailed router, and requires no DRC marker, no open net and no wire through an obstruction. ``make handoff-pin-access-fails`` shows it failing on a LEF with one pin enclosed.
+- scripts/slew_report.tcl: lists the signal nets above the data slew limit of 200 ps at SS and FF, and with ``make slew-check`` fails on any net over the limit that named instances drive (the ECO's cells).
 - scripts/clock_report.tcl: insertion delay and skew of each clock by mode and corner on the final layout. It judges nothing, and fails only when it cannot read a report.
 - tests/test_model.py: property and hand-computed checks of the reference model.
 
@@ -48,7 +58,7 @@ The sign-off mutant check passes: 47 of 53 drawn mutants are caught, 3 are prove
 Known weaknesses
 ----------------
 
-Reading the RTL against the Resets section of the specification found two cases that the RTL decides differently. Neither is exercised by a run, and the RTL is frozen, so both stand as written in the interface note (Concurrent requests):
-
-- A ring reset released less than about two ring cycles before the BIST acknowledge rises loses the result. BIST_DONE and BIST_RESULT stay 0 and BIST_BUSY reads 0, so software sees no result. The specification says the result is captured.
-- A clk reset that arrives within about two ring cycles after the acknowledge rises starts a second run, because the filter domain still sees START. The stream stops again while STATUS shows BIST_DONE without BIST_BUSY.
+- Release 1.0 decides two reset-against-BIST cases otherwise than the specification: a ring reset released less than about two ring cycles before the BIST acknowledge rises, or held over it, loses the result, and a clk reset shortly after the acknowledge rises starts a second run. The 1.0 layout keeps them. Release 1.1 repairs both by the functional ECO eco1, and the steps above show the difference.
+- The release 1.1 steps cannot tell the 32-cycle hold of the START synchronizer from one of 24 cycles. With a hold of 8 or 16 cycles they fail.
+- The mutant check of dbf_eco1 passes at its default draw with the three survivors above. A second draw (``--seed 2``) also passes, and one of its survivors lies in the ECO's logic: the reset of the new BIST_DONE synchronizer held inactive. The synchronizer only lowers the acknowledge, which is already low for at least 2,560 cycles after any reset, so its value in the two cycles after a reset never reaches a port, and no test is planned.
+- Release 1.0 meets the Liberty slew limit of 320 ps but not the data slew of 200 ps that the specification sets (Data slew). ``make slew-report`` finds 73 signal nets over 200 ps at SS and 44 at FF. The worst is u_weight/g_tap[11].u_tap/net1661 at 293.4 ps (FF), where one BUFx10 placement buffer drives 65 pins and 69.2 fF over 36 um with an edge of only 14 ps at its own output, so the slow edge comes from the wire. Branches of the scan enable tree (BUFx24 and BUFx16f on 50 to 76 scan enable pins each) make up 28 of the nets at SS and 30 at FF, and buffers with 11 to 91 loads, mostly in u_linebuf and u_weight, another 17 and 14. The other 28 nets at SS, up to 230 ps, are x1 and x2 cells (half of them SDFHx1 outputs) driving 13 to 27 fF. A repair_design against 200 ps at global route in both modes would split the large loads and resize the weak drivers. It has not been run, because it rebuilds the layout from global route, and release 1.1 keeps the 1.0 layout. eco1 holds the nets that its own cells drive to 200 ps.

@@ -8,20 +8,11 @@ set view dbf_${mode}_$corner
 
 # LIBRARIES
 # One corner a session: with several loaded, write_timing_model gives every view the
-# slow corner's clock-to-output.
+# slow corner's clock-to-output. The clock gates' arcs are mended as for the SDC views,
+# or shift mode would lose every register behind a gate.
 source $platform_dir/liberty_suppressions.tcl
-set libraries {}
-foreach vt {LVT RVT SLVT} {
-  foreach name [list AO_${vt}_${corner}_nldm_211120.lib.gz INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
-                     OA_${vt}_${corner}_nldm_211120.lib.gz SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
-                     SEQ_${vt}_${corner}_nldm_220123.lib] {
-    lappend libraries $platform_dir/lib/NLDM/asap7sc7p5t_$name
-  }
-}
-lappend libraries $platform_dir/lib/NLDM/fakeram_256x64.lib
-foreach library $libraries {
-  read_liberty $library
-}
+source scripts/timer_liberty.tcl
+set libraries [read_timer_liberty $platform_dir $corner 1 $work/liberty]
 
 # DESIGN
 read_db $build_dir/final.odb

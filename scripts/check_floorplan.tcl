@@ -94,20 +94,33 @@ for {set index 0} {$index < $count} {incr index} {
   set core_area [expr {$core_area + double([$this getX]) * [$next getY] - double([$next getX]) * [$this getY]}]
 }
 set core_area [expr {abs($core_area) / 2 / $dbu / $dbu}]
+# Fill and decap cells are spacers and do not count, so a filled layout is judged
+# as the placed one.
 set used_area 0.0
 set cells 0
 set slvt_cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} continue
   set used_area [expr {$used_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   if {[$master getType] in {CORE CORE_FEEDTHRU CORE_TIEHIGH CORE_TIELOW CORE_ANTENNACELL}} {
     incr cells
     if {[string match *_SL [$master getName]]} { incr slvt_cells }
   }
 }
+# A routed layout also holds the clock tree, the hold buffers and any ECO, which
+# may add up to two points to the placed design's 53 +- 1.
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
 set utilization [expr {100 * $used_area / $core_area}]
-result utilization [format "%.1f %% (%.1f of %.1f um2, target 53 +- 1)" $utilization $used_area $core_area] \
-  [expr {abs($utilization - 53) <= 1}]
+set band [expr {$routed ? {52 to 56, routed} : {52 to 54, placed}}]
+result utilization [format "%.1f %% (%.1f of %.1f um2, target %s)" $utilization $used_area $core_area $band] \
+  [expr {$utilization >= 52 && $utilization <= ($routed ? 56 : 54)}]
 
 # NOTCH
 # Anything overlapping the notch by more than its edge counts: cells, rows, pins, straps and wires.
@@ -266,18 +279,26 @@ for {set chain 0} {$chain < 8} {incr chain} {
   if {$last ne "" && [string match *stage1* [$last getName]]} { lappend broken "chain $chain ends on [$last getName]" }
   lappend lengths $length
 }
+# The scan plan leaves only the reset synchronizers' flops out of the chains.
 set unchained 0
+set unlisted {}
 set enables {}
 foreach inst [$block getInsts] {
-  set cell [[$inst getMaster] getName]
+  set master [$inst getMaster]
+  set cell [$master getName]
   if {[string match SDF* $cell] && ![dict exists $chained [$inst getName]]} { incr unchained }
+  if {[$master isSequential] && ![$master isBlock] && ![string match ICG* $cell] && ![string match SDF* $cell]
+      && ![regexp {u_(ring_)?reset_sync} [$inst getName]]} {
+    lappend unlisted [$inst getName]
+  }
   if {[string match SDF* $cell] || [string match ICG* $cell]} {
     if {[source_port [[$inst findITerm SE] getNet]] ne "scan_en"} { lappend enables [$inst getName] }
   }
 }
 set clk_lengths [lrange $lengths 0 6]
-result scan_chains [format "lengths %s, %d scan flops outside, %s" $lengths $unchained [expr {[llength $broken] ? [lrange $broken 0 4] : "all stitched"}]] \
-  [expr {[llength $broken] == 0 && $unchained == 0 && [lsearch $lengths 0] < 0 \
+result scan_chains [format "lengths %s, %d scan flops outside, %d other flops outside the scan plan %s, %s" $lengths $unchained \
+  [llength $unlisted] [lrange $unlisted 0 4] [expr {[llength $broken] ? [lrange $broken 0 4] : "all stitched"}]] \
+  [expr {[llength $broken] == 0 && $unchained == 0 && [llength $unlisted] == 0 && [lsearch $lengths 0] < 0 \
          && [tcl::mathfunc::max {*}$clk_lengths] - [tcl::mathfunc::min {*}$clk_lengths] <= 1}]
 result scan_enable [format "%d SE pins not on scan_en %s" [llength $enables] [lrange $enables 0 4]] [expr {[llength $enables] == 0}]
 

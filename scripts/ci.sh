@@ -22,7 +22,11 @@ check() {
 check model python3 -m pytest -q tests/test_model.py
 
 # RTL, BENCH AND MUTANTS
+# Release 1.0 from the sources as they stand, and the ECO's patched copy of them.
 check function signoff run signoff/dbf.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/signoff/ci-function
+check eco1-sources make --no-print-directory eco1-src
+check eco1-function signoff run signoff/dbf_eco1.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/signoff/ci-eco1-function
+check eco1-bench-on-1.0 make --no-print-directory eco1-bench-fails
 
 # FLOW THROUGH PLACEMENT AND REPAIR
 check flow make --no-print-directory placed THREADS="$threads"

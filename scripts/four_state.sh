@@ -4,7 +4,7 @@ set -euo pipefail
 design=${1:?give rtl or a netlist}
 shift
 sram_model=${SRAM_MODEL:-tb/fakeram_256x64.v}
-work=build/own/four_state/$(basename "$design" .v)
+work=${OWN_WORK:-build/own}/four_state/$(basename "$design" .v)
 mkdir -p "$work"
 
 # SOURCES
@@ -12,7 +12,7 @@ if [ "$design" != rtl ]; then
   scripts/cell_models.sh "$work/cells.v"
   sources=("$design" "$work/cells.v")
 else
-  mapfile -t sources < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+  mapfile -t sources < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "${DESIGN_JSON:-design.json}")
   sources+=(tests/fourstate/icg_model.v)
 fi
 for file in "${sources[@]}" "$sram_model"; do

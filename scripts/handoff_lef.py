@@ -102,16 +102,18 @@ if errors:
     sys.exit("\n".join(f"handoff lef: {error}" for error in errors))
 
 # OBSTRUCTIONS
-# Pin layers keep one pitch clear round each pin, so that the pin is reached from
-# outside the block only.
+# Pin layers keep a gap round each pin as wide as the layer's spacing to wide metal
+# (72 nm on M4 and M5) and never less than a pitch. A router's wire on the pin must keep
+# that spacing from the obstruction, which a gap of one pitch (48 nm) does not allow. No
+# wire of another net fits in the gap, and the pin is reached from outside the block only.
 obstruction = {}
 for level in range(1, 8):
     layer = tech.findLayer(f"M{level}")
+    clearance = max(layer.getPitch(), layer.getSpacing(width, height))
     rects = list(l_rects)
     for _, _, pin_layer, box in signal_pins:
         if pin_layer == layer.getName():
-            pitch = layer.getPitch()
-            rects = subtract(rects, (box[0] - pitch, box[1] - pitch, box[2] + pitch, box[3] + pitch))
+            rects = subtract(rects, (box[0] - clearance, box[1] - clearance, box[2] + clearance, box[3] + clearance))
     obstruction[layer.getName()] = rects
 
 # M8 and M9 carry only the grid: its straps are obstructions where they are not pins.

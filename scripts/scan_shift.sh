@@ -4,7 +4,7 @@ set -euo pipefail
 netlist=${1:-build/dbf/final.v}
 chains=${2:-build/dbf/scan_chains.txt}
 sram_model=${SRAM_MODEL:-tb/fakeram_256x64.v}
-work=build/own/scan_shift
+work=${OWN_WORK:-build/own}/scan_shift
 mkdir -p "$work"
 
 for file in "$netlist" "$chains" "$sram_model"; do
