@@ -527,12 +527,17 @@ eco1-netlists: eco1-synth synth
 	  STAGE_INPUTS="$(BUILD)/1_synth.v $(SETUP) eco/eco1_netlist.tcl" \
 	  $(STAGE) 1_0_synth_db $(ECO1)/1_0_synth.odb $(OPENROAD) eco/eco1_netlist.tcl
 
-# The ECO itself, on the final 1.0 database. From its route on, the 1.0 flow's own
-# extraction, ECO rounds and finishing run on the ECO's build folder.
+# The ECO itself, on the final 1.0 database. Its changed nets are routed in a session
+# of their own with every other wire held, and spliced back. From its route on, the 1.0
+# flow's own extraction, ECO rounds and finishing run on the ECO's build folder.
 eco1: eco1-netlists finish
 	@BUILD_DIR=$(ECO1) ECO_START=$(BUILD)/final.odb \
 	  STAGE_INPUTS="$(BUILD)/final.odb $(ECO1)/1_synth.odb $(ECO1)/1_0_synth.odb constraints/func.sdc constraints/shift.sdc $(SETUP) eco/eco1.tcl" \
-	  $(STAGE) eco1 $(ECO1)/5_route.odb $(OPENROAD) eco/eco1.tcl
+	  $(STAGE) eco1 $(ECO1)/eco1_held.def $(OPENROAD) eco/eco1.tcl
+	@BUILD_DIR=$(ECO1) STAGE_INPUTS="$(ECO1)/eco1_held.def $(SETUP) eco/eco1_route.tcl" \
+	  $(STAGE) eco1_route $(ECO1)/eco1_routed.def $(OPENROAD) eco/eco1_route.tcl
+	@BUILD_DIR=$(ECO1) STAGE_INPUTS="$(ECO1)/eco1_routed.def $(ECO1)/eco1_nets.txt $(ECO1)/5_1_eco1_grt.odb eco/eco1_wires.py $(SETUP) eco/eco1_splice.tcl" \
+	  $(STAGE) eco1_splice $(ECO1)/5_route.odb bash -c "python3 eco/eco1_wires.py $(ECO1)/eco1_routed.def $(ECO1)/eco1_nets.txt $(ECO1)/eco1_wires.txt && $(OPENROAD) eco/eco1_splice.tcl"
 
 eco1-extract: eco1
 	@BUILD_DIR=$(ECO1) STAGE_INPUTS="$(ECO1)/5_route.odb $(SETUP) flow/extract.tcl" \
@@ -561,7 +566,7 @@ ECO1_CHECKS := BUILD=$(ECO1) CHECK_DB=$(ECO1)/final.odb DESIGN_JSON=eco/eco1_des
 PICTURES_DIR ?= runs
 PYTHON_EXE ?= python3
 
-.PHONY: pictures
+.PHONY: pictures eco1-picture
 
 $(BUILD)/clock_tree.txt: $(BUILD)/final.odb scripts/clock_tree_dump.tcl
 	CLOCK_DB=$< CLOCK_DUMP=$@ $(OPENROAD) scripts/clock_tree_dump.tcl > /dev/null
@@ -571,3 +576,8 @@ pictures: $(BUILD)/final.gds $(BUILD)/final.def $(BUILD)/clock_tree.txt
 	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/final.gds $(PICTURES_DIR)/dbf_layout.png 1200
 	$(PYTHON_EXE) scripts/layout_picture.py --overview $(BUILD)/final.def $(PICTURES_DIR)/dbf_overview.png 800
 	$(PYTHON_EXE) scripts/clock_tree_picture.py $(BUILD)/clock_tree.txt $(PICTURES_DIR)/dbf_clock_tree.png 1200
+
+# The ECO'd layout with the cells that eco1 added marked in red.
+eco1-picture: $(ECO1)/final.def
+	mkdir -p $(PICTURES_DIR)
+	$(PYTHON_EXE) scripts/layout_picture.py --overview $(ECO1)/final.def $(PICTURES_DIR)/dbf_eco1.png 800 'eco1_*' 'u_ctrl/u_sync_bist_captured/*'

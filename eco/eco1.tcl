@@ -249,14 +249,16 @@ proc distance {a b} {
 # CLOCK AND SCAN ENABLE
 # An added flop takes both from the nearest scan flop of its own module, so that it
 # hangs on a leaf of the tree that already serves the logic around it.
+set references {}
 foreach flop $new_flops {
   set module_prefix [file dirname [file dirname [register_name $flop]]]
   set reference ""
   dict for {name candidate} $layout_registers {
-    if {$candidate eq $flop || ![string match $module_prefix/* $name]} continue
+    if {$candidate eq $flop || ![string match $module_prefix/* $name] || [string match *stage1* $name]} continue
     if {![string match SDFH* [[$candidate getMaster] getName]] || [lsearch -exact $new_flops $candidate] >= 0} continue
     if {$reference eq "" || [distance $candidate $flop] < [distance $reference $flop]} { set reference $candidate }
   }
+  dict set references $flop $reference
   if {$reference eq ""} {
     error "eco1: no scan flop in $module_prefix to clock [$flop getName] from"
   }
@@ -268,9 +270,10 @@ foreach flop $new_flops {
 }
 
 # SCAN
-# Each added flop goes into the shortest chain of its clock, between the two
-# neighbouring links that cost the least wire, never next to a synchronizer's first
-# stage. SDFH shifts through QN, so each flop inverts.
+# Each added flop goes into the chain just ahead of the flop whose clock it shares,
+# which is never a synchronizer's first stage. It takes over that flop's scan input,
+# hold buffers included, and drives it, so both new links stay on one leaf of the tree.
+# SDFH shifts through QN, so each flop inverts.
 # A link can pass through hold buffers, so the walk goes on through buffers until
 # it meets the next scan input.
 proc chain_of {start} {
@@ -309,24 +312,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
   lappend chains [chain_of [$block findNet "scan_in_buffered\[$chain\]"]]
 }
 foreach flop $new_flops {
-  set clock [expr {[string match *ring* [[[$flop findITerm CLK] getNet] getName]] ? "ring_clk" : "clk"}]
-  set candidates [expr {$clock eq "clk" ? {0 1 2 3 4 5 6} : {7}}]
-  set shortest [lindex $candidates 0]
-  foreach chain $candidates {
-    if {[llength [lindex $chains $chain]] < [llength [lindex $chains $shortest]]} { set shortest $chain }
-  }
-  set order [lindex $chains $shortest]
-  set best ""
-  for {set index 1} {$index < [llength $order]} {incr index} {
-    set previous [lindex $order [expr {$index - 1}]]
-    set next [lindex $order $index]
-    if {[string match *stage1* [$previous getName]] || [string match *stage1* [$next getName]]} continue
-    set cost [expr {[distance $previous $flop] + [distance $flop $next] - [distance $previous $next]}]
-    if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $index] }
-  }
-  set index [lindex $best 1]
-  set previous [lindex $order [expr {$index - 1}]]
-  set next [lindex $order $index]
+  set next [dict get $references $flop]
   set link [[$next findITerm SI] getNet]
   [$flop findITerm SI] disconnect
   [$flop findITerm SI] connect $link
@@ -334,8 +320,17 @@ foreach flop $new_flops {
   [$next findITerm SI] connect [[$flop findITerm QN] getNet]
   touch $link
   touch [[$flop findITerm QN] getNet]
-  lset chains $shortest [linsert $order $index $flop]
-  puts "eco1: [$flop getName] stitched into chain $shortest between [$previous getName] and [$next getName]"
+  for {set chain 0} {$chain < 8} {incr chain} {
+    set index [lsearch -exact [lindex $chains $chain] $next]
+    if {$index >= 0} {
+      lset chains $chain [linsert [lindex $chains $chain] $index $flop]
+      puts "eco1: [$flop getName] stitched into chain $chain ahead of [$next getName]"
+      break
+    }
+  }
+  if {$index < 0} {
+    error "eco1: [$next getName] is in no scan chain"
+  }
 }
 
 set chain_file [open $build_dir/scan_chains.txt w]
@@ -352,66 +347,71 @@ for {set chain 0} {$chain < 8} {incr chain} {
 close $chain_file
 global_connect
 
-# TIMING ON GLOBAL ROUTES
-# Only endpoints that miss are repaired, with no margin. The 1.0 layout meets
-# timing on these estimates, so every repair lands on a path that the patch made.
+# GLOBAL ROUTE
+# Timing is repaired after routing, on the routed wires' own extraction, by the ECO
+# rounds of the 1.0 flow. On global-route estimates the untouched 1.0 paths read hold
+# misses of up to 19 ps that the extraction does not show, and repair here put hold
+# buffers on them.
 global_route -end_incremental
-set ::clock_tree_built 1
-source constraints/func.sdc
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin 0
-source constraints/shift.sdc
-unset_case_analysis [get_ports {scan_en test_mode}]
-estimate_parasitics -global_routing
-repair_timing -hold -hold_margin 0
-
-set locked {}
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-global_route -start_incremental
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-global_route -end_incremental
-
-# Repair cells take the ECO's prefix too, so that every cell that it adds can be named.
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] && ![string match eco1_* $name] && [lsearch -exact $new_flops $inst] < 0} {
-    $inst rename "eco1_[string map {/ _} $name]"
-  }
-}
 write_db $build_dir/5_1_eco1_grt.odb
 
-# ROUTE
-# The router's incremental mode stops on this block with DRT-1231 on pins of nets
-# that the ECO never touched (runs 07 and 08 of 1.0, and again here on a scan enable
-# pin of tap 7), so every signal wire is routed again along the kept guides.
-set rerouted 0
+# NETS TO ROUTE
+# A net is routed again when its pins differ from the 1.0 layout's. The detailed router's
+# incremental mode stops on this block with DRT-1231 on pins of nets that the ECO never
+# touched (runs 07 and 08 of 1.0, and here on a scan enable pin of tap 7), so every other
+# routed net becomes a special net, its wires held as shapes, and the routing runs in a
+# session of its own read from DEF (eco/eco1_route.tcl). A routed database read there
+# crashes the router as it stores its access points.
+set start_db [odb::dbDatabase_create]
+odb::read_db $start_db $::env(ECO_START)
+set start [[$start_db getChip] getBlock]
+
+proc pins {net} {
+  set found {}
+  foreach iterm [$net getITerms] { lappend found "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+  foreach bterm [$net getBTerms] { lappend found [$bterm getName] }
+  return [lsort $found]
+}
+
+set to_route {}
+set held {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
+  set old [$start findNet [$net getName]]
+  if {$old eq "NULL" || [pins $old] ne [pins $net]} {
+    lappend to_route $net
+  } elseif {[$net getWire] ne "NULL"} {
+    lappend held $net
   }
 }
-puts "eco1: [llength [lsort -unique $touched_nets]] nets touched, $rerouted wires routed again"
-file mkdir $build_dir/reports
-set drc_report $build_dir/reports/eco1_drc.rpt
-file delete $drc_report
-detailed_route -output_drc $drc_report -verbose 1
-if {![design_is_routed -verbose]} {
-  error "eco1: unrouted nets are left"
+set names [open $build_dir/eco1_nets.txt w]
+foreach net $to_route {
+  puts $names [$net getName]
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
-set markers [router_markers $drc_report]
-puts "eco1: $markers router DRC markers"
+close $names
+
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+foreach net $held {
+  set swire [odb::dbSWire_create $net ROUTED]
+  set paths [odb::dbWirePathItr]
+  $paths begin [$net getWire]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        odb::dbSBox_create $swire [$shape getTechVia] {*}[$shape getViaXY] NONE
+      } else {
+        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      }
+    }
+  }
+  odb::dbWire_destroy [$net getWire]
+  $net setSpecial
+}
+puts "eco1: [llength $to_route] nets to route, [llength $held] held"
+write_def $build_dir/eco1_held.def
 
 # SIZE
 set cells_added 0
@@ -428,7 +428,3 @@ foreach inst [$block getInsts] {
   if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} { incr cells_moved }
 }
 puts "eco1: size: $cells_added cells added, [llength $removed_cells] removed, $cells_resized resized, $cells_moved moved"
-write_db $build_dir/5_route.odb
-if {$markers > 0} {
-  error "eco1: the route left $markers DRC markers"
-}

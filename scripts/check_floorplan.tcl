@@ -295,11 +295,13 @@ foreach inst [$block getInsts] {
     if {[source_port [[$inst findITerm SE] getNet]] ne "scan_en"} { lappend enables [$inst getName] }
   }
 }
+# Stitching cuts the clk chains to equal length. An ECO adds its flops to the chain
+# of the flop whose clock they share, so a routed layout may differ by up to three.
 set clk_lengths [lrange $lengths 0 6]
 result scan_chains [format "lengths %s, %d scan flops outside, %d other flops outside the scan plan %s, %s" $lengths $unchained \
   [llength $unlisted] [lrange $unlisted 0 4] [expr {[llength $broken] ? [lrange $broken 0 4] : "all stitched"}]] \
   [expr {[llength $broken] == 0 && $unchained == 0 && [llength $unlisted] == 0 && [lsearch $lengths 0] < 0 \
-         && [tcl::mathfunc::max {*}$clk_lengths] - [tcl::mathfunc::min {*}$clk_lengths] <= 1}]
+         && [tcl::mathfunc::max {*}$clk_lengths] - [tcl::mathfunc::min {*}$clk_lengths] <= ($routed ? 3 : 1)}]
 result scan_enable [format "%d SE pins not on scan_en %s" [llength $enables] [lrange $enables 0 4]] [expr {[llength $enables] == 0}]
 
 # ROUTING LAYERS

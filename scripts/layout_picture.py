@@ -1,3 +1,4 @@
+import fnmatch
 import os
 import re
 import sys
@@ -87,7 +88,7 @@ def read_def(path):
     return layout
 
 
-def overview(def_path, png, width):
+def overview(def_path, png, width, highlight=()):
     source = read_def(def_path)
     top = source.top_cell()
     outline_layer = source.find_layer("OUTLINE")
@@ -108,8 +109,13 @@ def overview(def_path, png, width):
     blockages = db.Region(top.begin_shapes_rec(source.find_layer("PLACEMENT")))
     outline = db.Region(die) - blockages.interacting(db.Edges(die))
 
-    macros, names = db.Region(), []
+    # Cells whose names match a highlight pattern (an ECO's) are drawn as marks that
+    # show at this scale.
+    macros, names, marks = db.Region(), [], db.Region()
     for instance in top.each_inst():
+        name = instance.property(1) or ""
+        if any(fnmatch.fnmatchcase(name, pattern) for pattern in highlight):
+            marks.insert(instance.cell.bbox_per_layer(outline_layer).transformed(instance.trans).enlarged(800, 800))
         if instance.cell.name.startswith("fakeram"):
             box = instance.cell.bbox_per_layer(outline_layer).transformed(instance.trans)
             bank = re.search(r"bank\[(\d+)\]", instance.property(1) or "")
@@ -153,7 +159,8 @@ def overview(def_path, png, width):
               (4, macros, 0x2f5d8c, 0x1d3b5a, 1, True),
               (5, names, 0xffffff, 0xffffff, 0, True),
               (6, pins, 0xd04010, 0xd04010, 1, True),
-              (7, interfaces, 0x303030, 0x303030, 0, True)]
+              (7, interfaces, 0x303030, 0x303030, 0, True),
+              (8, marks.merged(), 0xe01020, 0xe01020, 1, True)]
     for number, shapes, *_ in layers:
         for shape in [shapes] if isinstance(shapes, db.Region) else shapes:
             cell.shapes(picture.layer(number, 0)).insert(shape)
@@ -162,6 +169,6 @@ def overview(def_path, png, width):
 
 if __name__ == "__main__":
     if sys.argv[1] == "--overview":
-        overview(sys.argv[2], sys.argv[3], int(sys.argv[4]) if len(sys.argv) > 4 else 800)
+        overview(sys.argv[2], sys.argv[3], int(sys.argv[4]) if len(sys.argv) > 4 else 800, sys.argv[5:])
     else:
         routing(sys.argv[1], sys.argv[2], int(sys.argv[3]) if len(sys.argv) > 3 else 1600)
