@@ -42,6 +42,7 @@ Sign-off is the ``signoff`` command. These project scripts cover what it does no
 - scripts/chip_harness.tcl: reads the hand-off LEF and Liberty into a small top, places dbf as a macro and compares every port's setup slack at SS and hold slack at FF with the flat netlist's under the same SDC, within 5 ps. ``make handoff-check-fails`` shows it failing on a Liberty with one arc removed and on a LEF pin moved to the notch edge.
 - scripts/handoff_sdc_check.tcl and .py: time every port of the flat netlist with its SPEF once under the sign-off SDC and once under each plain SDC view, and require equal slacks within 0.01 ps. ``make handoff-sdc-check-fails`` shows it failing on a view with one budget moved by 0.05 ps and on a view that still sources the sign-off environment.
 - scripts/pin_access.tcl: routes a buffer outside the block to every signal pin of the LEF abstract with the detailed router, and requires no DRC marker, no open net and no wire through an obstruction. ``make handoff-pin-access-fails`` shows it failing on a LEF with one pin enclosed.
+- scripts/liberty_compare.py: every setup, hold and clock-to-output arc of the func Liberty at SS and FF against the committed 1.0 views, within 2 ps, for the ECO'd layout. ``make liberty-compare-fails`` shows it failing on a view with one setup arc moved by about 3 ps.
 - scripts/slew_report.tcl: lists the signal nets above the data slew limit of 200 ps at SS and FF, and with ``make slew-check`` fails on any net over the limit that named instances drive (the ECO's cells).
 - scripts/clock_report.tcl: insertion delay and skew of each clock by mode and corner on the final layout. It judges nothing, and fails only when it cannot read a report.
 - tests/test_model.py: property and hand-computed checks of the reference model.

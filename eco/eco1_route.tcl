@@ -9,6 +9,22 @@ foreach vt {L R SL} {
 }
 read_lef $platform_dir/lef/fakeram_256x64.lef
 read_def $build_dir/eco1_held.def
+set block [ord::get_db_block]
+
+# KEEP-OUTS
+# The router keeps the minimum spacing to held shapes but does not check their corner
+# spacing of 20 nm on M2 and M3 (M2.S.6 and M3.S.6 in sign-off's DRC). Where sign-off's
+# routing check found a new wire at a held wire's corner, a small routing blockage on
+# that layer keeps the new wire away.
+foreach line [split [string trim [exec cat eco/eco1_keepouts.txt]] \n] {
+  if {[string match #* $line]} continue
+  lassign $line layer x y
+  set half [expr {[$block getDbUnitsPerMicron] * 0.03}]
+  set x [expr {round($x * [$block getDbUnitsPerMicron])}]
+  set y [expr {round($y * [$block getDbUnitsPerMicron])}]
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+    [expr {int($x - $half)}] [expr {int($y - $half)}] [expr {int($x + $half)}] [expr {int($y + $half)}]
+}
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25

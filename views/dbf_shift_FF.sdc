@@ -43,19 +43,19 @@ set_output_delay -clock clk -max 4813.709724 $clk_outputs
 set_output_delay -clock clk -min -161.135661 $clk_outputs
 
 # RING_CLK PORTS
-# ring_clk budgets count from the clock at u_ring/g_class[0].g_used.g_word[2].entries[7]$_DFF_P_/CLK: 124.621161 ps late and 107.508509 ps early at FF.
+# ring_clk budgets count from the clock at u_ring/g_class[0].g_used.g_word[2].entries[7]$_DFF_P_/CLK: 124.621411 ps late and 107.508870 ps early at FF.
 # As the sign-off times them, -max counts from the late arrival and -min from the early one: input delays add it, output delays take it off.
-set_input_delay -clock ring_clk -max 5124.621161 [get_ports {ring_in_valid ring_in_data[*] scan_in[7]}]
-set_input_delay -clock ring_clk -min 107.508509 [get_ports {ring_in_valid ring_in_data[*] scan_in[7]}]
-set_output_delay -clock ring_clk -max 4875.378839 [get_ports {ring_out_valid ring_out_data[*] scan_out[7]}]
-set_output_delay -clock ring_clk -min -107.508509 [get_ports {ring_out_valid ring_out_data[*] scan_out[7]}]
+set_input_delay -clock ring_clk -max 5124.621411 [get_ports {ring_in_valid ring_in_data[*] scan_in[7]}]
+set_input_delay -clock ring_clk -min 107.508870 [get_ports {ring_in_valid ring_in_data[*] scan_in[7]}]
+set_output_delay -clock ring_clk -max 4875.378589 [get_ports {ring_out_valid ring_out_data[*] scan_out[7]}]
+set_output_delay -clock ring_clk -min -107.508870 [get_ports {ring_out_valid ring_out_data[*] scan_out[7]}]
 
 # RESETS
 # The resets carry no port budget, since the bounds below time them.
 set_input_delay -clock clk -max 186.290276 [get_ports rst_n]
 set_input_delay -clock clk -min 161.135661 [get_ports rst_n]
-set_input_delay -clock ring_clk -max 124.621161 [get_ports ring_rst_n]
-set_input_delay -clock ring_clk -min 107.508509 [get_ports ring_rst_n]
+set_input_delay -clock ring_clk -max 124.621411 [get_ports ring_rst_n]
+set_input_delay -clock ring_clk -min 107.508870 [get_ports ring_rst_n]
 # rst_n asserts asynchronously into its reset synchronizer: bound the wire.
 set_max_delay 889 -ignore_clock_latency -from [get_ports rst_n]
 # rst_n asserts asynchronously into its reset synchronizer: no removal check.
