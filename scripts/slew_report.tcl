@@ -81,7 +81,7 @@ if {$net_names ne ""} {
   }
 } elseif {$driver_pattern ne ""} {
   set nets {}
-  foreach pin [get_pins -quiet -filter "direction == output" $driver_pattern/*] {
+  foreach pin [get_pins -quiet -filter "direction == output" [lmap pattern $driver_pattern { string cat $pattern /* }]] {
     set net [get_nets -quiet -of_objects $pin]
     if {$net ne ""} {
       lappend nets $net
