@@ -41,6 +41,10 @@ Run  Date        Commit   Stage reached       WNS    TNS  Hold  Overflow  DRC  A
 14   2026-12-25  e60d1fd  sign-off (whole)    +18.6  0    +5.7  0         0    6,736     SIGNOFF PASS; 25% slew margin on the scan enable at global route; no ECO edit
 15   2026-12-26  11f7d36  sign-off (whole)    +18.6  0    +5.7  0         0    6,736     clean checkout, env -i, make signoff: SIGNOFF PASS, 29 checks; own checks pass; layout equal to run 14's
 15r  2026-12-26  11f7d36  sign-off (release)  +18.6  0    +5.7  0         0    6,736     signoff --release on run 15's layout: SIGNOFF PASS, 30 checks (lock compared); release 1.0
+16a  2026-12-26  -        ECO route (failed)  -      -    -     -         -    -         eco1, changed nets routed in place, never committed: DRT-1231 on an untouched scan enable pin of tap 7
+16b  2026-12-26  -        sign-off (whole)    +16.2  0    +5.9  0         0    6,738     eco1, every wire routed again, never committed: 30 checks pass; arcs moved up to 14.5 ps; 19,669 nets rerouted
+16c  2026-12-26  f25f831  sign-off (whole)    +17.0  0    +5.6  0         13   6,738     eco1, changed nets routed with the rest held: arcs within 0.95 ps; 13 corner-spacing markers
+16   2026-12-26  2f4e57f  sign-off (whole)    +17.0  0    +5.6  0         0    6,738     eco1 with corner keep-outs: SIGNOFF PASS, 30 checks, recorded; arcs within 0.89 ps
 ===  ==========  =======  ==================  =====  ===  ====  ========  ===  ========  =========================================================================================
 
-Records: 01_trial_placement.rst, 02_ir_floorplan.rst, 03_clock_tree.rst, 04_route.rst, 05_signoff_first_final.rst, 06_signoff_full.rst, 07_eco_first.rst, 08_freeze_route.rst, 09_grid_m6.rst, 10_eco_clock_slew.rst, 11_clock_tree_plan.rst, 12_signoff_pass.rst, 13_deterministic_rebuild.rst, 15_release.rst. The choice of TAPS is in trial_synthesis.rst. dbf_layout.png (all routing), dbf_overview.png (outline, SRAMs, cell area and pin groups) and dbf_clock_tree.png show the layout of run 14; records of earlier runs that embed dbf_layout.png now show run 14 too.
+Records: 01_trial_placement.rst, 02_ir_floorplan.rst, 03_clock_tree.rst, 04_route.rst, 05_signoff_first_final.rst, 06_signoff_full.rst, 07_eco_first.rst, 08_freeze_route.rst, 09_grid_m6.rst, 10_eco_clock_slew.rst, 11_clock_tree_plan.rst, 12_signoff_pass.rst, 13_deterministic_rebuild.rst, 15_release.rst, 16_eco1.rst. The choice of TAPS is in trial_synthesis.rst. dbf_layout.png (all routing), dbf_overview.png (outline, SRAMs, cell area and pin groups) and dbf_clock_tree.png show the layout of run 14; records of earlier runs that embed dbf_layout.png now show run 14 too.
