@@ -1,6 +1,66 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 of Dragonet-DBF is the layout of release 1.0 with the functional ECO eco1 on it (eco/, commit 2f4e57f), and hand-off views corrected where a read of release 1.0 found them wanting. The 1.0 RTL, bench and flow stay as they are, and make still rebuilds the 1.0 layout, whose views are in views/1.0/.
+
+The functional ECO
+~~~~~~~~~~~~~~~~~~
+
+Release 1.0 decided two reset-against-BIST cases otherwise than the specification. A ring reset released up to about two ring cycles before the BIST acknowledge rose, or held over it, lost the result, and a clk reset shortly after the acknowledge rose started a second run that nobody asked for. New steps in the resets, bist and bist_fault runs move both resets across the acknowledge in steps of a quarter ring cycle or less, at two phases of ring_clk against clk, and fail on the 1.0 RTL in 12 of 50 clk steps and 42 of 54 ring steps (runs/16_eco1.rst).
+
+eco1 changes three RTL files. The filter domain holds its BIST acknowledge until BIST_DONE comes back through a new two-flop synchronizer, the ring's acknowledge synchronizer and edge register reset to 0, and the filter domain's START synchronizer stays in reset for 32 cycles after a clk reset. Software sees no change in normal operation. After a ring reset during a run, BIST_DONE and BIST_RESULT now show the run's result, and after a clk reset around the acknowledge exactly one result is captured.
+
+The ECO stage copies the patched synthesis's logic into the routed 1.0 database, places the new cells in fill space with every 1.0 cell locked, makes both new flops scan flops in chain 2 next to the flop whose clock they share, and routes only the nets whose pins changed, with every other wire held as it was.
+
+========================  ========================================================
+ECO size                  eco1
+========================  ========================================================
+cells added               53 (51 gates, 2 SDFHx1 scan flops)
+cells removed             31 (the old next-state logic of 12 registers)
+cells resized, moved      0, 0
+nets routed               82 (53 new, 29 with changed pins)
+nets with 1.0 wires       48,704 of 48,704 whose pins did not change
+layers changed            base layers, M1 to M6, V1 to V5
+========================  ========================================================
+
+Hand-off corrections
+~~~~~~~~~~~~~~~~~~~~
+
+- The SDC views are plain SDC, one file per mode and corner, with the budgets resolved to numbers. The 1.0 views sourced a procedure of the sign-off environment that a chip's STA does not have. They give the sign-off SDC's port slacks within 0.01 ps.
+- The LEF keeps the wide-metal spacing (72 nm on M4 and M5) free round each signal pin. With the one-pitch gap of 1.0, a chip's detailed router found no access point to any pin.
+- The shift-mode Liberty views are timed with the clock gates' falling arc mended as sign-off reads it. In the 1.0 views the registers behind a gate had no clock in shift mode.
+- make defaults to 8 threads, the count at which every recorded run and both releases were built.
+
+Verdicts
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Run
+     - Verdict
+   * - Run 17: ``make -j2 signoff`` from a clean checkout of 2f4e57f, brought forward to 7e95c02 before sign-off (runs/17_release_1_1.rst)
+     - ``SIGNOFF PASS dbf: 29 passed; not applicable: lock, frozen, antenna, levels, faults`` and ``SIGNOFF PASS dbf_eco1: 30 passed; not applicable: lock, antenna, levels, faults``; own checks pass on both layouts; every committed view rebuilt equal
+   * - Run 17r: ``signoff run signoff/dbf_eco1.toml --release`` on run 17's ECO'd layout
+     - ``SIGNOFF PASS dbf_eco1: 31 passed; not applicable: antenna, levels, faults``, release bars applied, lock compared
+
+Results
+~~~~~~~
+
+The targets table of the README gives release 1.1 beside release 1.0. The port arcs of the func Liberty move by at most 0.89 ps at SS and 0.34 ps at FF from 1.0's (the ECO allows 2 ps), and the clock arrival at the port registers by at most 0.13 ps.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+- The latency of the last two rows of a frame, the three mutant survivors, the SRAM estimates and the random-run points of the rtl item stand as in release 1.0.
+- 73 nets at SS and 44 at FF of the 1.0 layout exceed the data slew of 200 ps that the specification now sets. The ECO's own nets meet it.
+- The ECO's route holds the corner spacing of new wires to held ones with 14 small routing blockages, placed where sign-off's routing check found it broken on earlier routes. A later ECO on this layout must check its own corners the same way.
+- Hold at FF is +5.6 ps, on the same SRAM write-data input as in 1.0; the chip should time the block flat with its SPEF before tape-out.
+
 Release 1.0
 -----------
 

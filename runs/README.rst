@@ -45,6 +45,8 @@ Run  Date        Commit   Stage reached       WNS    TNS  Hold  Overflow  DRC  A
 16b  2026-12-26  -        sign-off (whole)    +16.2  0    +5.9  0         0    6,738     eco1, every wire routed again, never committed: 30 checks pass; arcs moved up to 14.5 ps; 19,669 nets rerouted
 16c  2026-12-26  f25f831  sign-off (whole)    +17.0  0    +5.6  0         13   6,738     eco1, changed nets routed with the rest held: arcs within 0.95 ps; 13 corner-spacing markers
 16   2026-12-26  2f4e57f  sign-off (whole)    +17.0  0    +5.6  0         0    6,738     eco1 with corner keep-outs: SIGNOFF PASS, 30 checks, recorded; arcs within 0.89 ps
+17   2026-12-26  2f4e57f  sign-off (whole)    +17.0  0    +5.6  0         0    6,738     clean checkout, env -i, make -j2 signoff, both layouts: SIGNOFF PASS dbf 29, dbf_eco1 30; own checks pass
+17r  2026-12-26  2f4e57f  sign-off (release)  +17.0  0    +5.6  0         0    6,738     signoff dbf_eco1 --release on run 17's layout: SIGNOFF PASS, 31 checks (lock compared); release 1.1
 ===  ==========  =======  ==================  =====  ===  ====  ========  ===  ========  =========================================================================================
 
-Records: 01_trial_placement.rst, 02_ir_floorplan.rst, 03_clock_tree.rst, 04_route.rst, 05_signoff_first_final.rst, 06_signoff_full.rst, 07_eco_first.rst, 08_freeze_route.rst, 09_grid_m6.rst, 10_eco_clock_slew.rst, 11_clock_tree_plan.rst, 12_signoff_pass.rst, 13_deterministic_rebuild.rst, 15_release.rst, 16_eco1.rst. The choice of TAPS is in trial_synthesis.rst. dbf_layout.png (all routing), dbf_overview.png (outline, SRAMs, cell area and pin groups) and dbf_clock_tree.png show the layout of run 14; records of earlier runs that embed dbf_layout.png now show run 14 too.
+Records: 01_trial_placement.rst, 02_ir_floorplan.rst, 03_clock_tree.rst, 04_route.rst, 05_signoff_first_final.rst, 06_signoff_full.rst, 07_eco_first.rst, 08_freeze_route.rst, 09_grid_m6.rst, 10_eco_clock_slew.rst, 11_clock_tree_plan.rst, 12_signoff_pass.rst, 13_deterministic_rebuild.rst, 15_release.rst, 16_eco1.rst, 17_release_1_1.rst. The choice of TAPS is in trial_synthesis.rst. dbf_layout.png (all routing), dbf_overview.png (outline, SRAMs, cell area and pin groups) and dbf_clock_tree.png show the layout of run 14; records of earlier runs that embed dbf_layout.png now show run 14 too.
