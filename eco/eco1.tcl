@@ -76,12 +76,6 @@ foreach inst [$block getInsts] {
 }
 set layout_registers [registers $block]
 
-# Nets are kept by name, since a handle outlives the net that the sweep destroys.
-set touched_nets {}
-proc touch {net} {
-  global touched_nets
-  lappend touched_nets [$net getName]
-}
 remove_fillers
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
@@ -136,7 +130,6 @@ proc layout_net {net} {
         set result [odb::dbNet_create $block "eco1_net_[incr copy_index]"]
         [$target findITerm $pin] connect $result
       }
-      touch $result
       dict set copies $key $result
       return $result
     }
@@ -165,7 +158,6 @@ foreach name [concat $changed $added] {
   }
   set net [layout_net $data]
   $pin connect $net
-  touch $net
 }
 
 # DEAD LOGIC
@@ -177,10 +169,7 @@ proc sweep {net} {
   if {[llength [$net getBTerms]] > 0 || [$net getSigType] in {POWER GROUND CLOCK}} return
   set drivers {}
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      touch $net
-      return
-    }
+    if {[$iterm isInputSignal]} return
     if {[$iterm isOutputSignal]} { lappend drivers [$iterm getInst] }
   }
   foreach inst $drivers {
@@ -264,7 +253,6 @@ foreach flop $new_flops {
   }
   foreach pin {CLK SE} {
     [$flop findITerm $pin] connect [[$reference findITerm $pin] getNet]
-    touch [[$reference findITerm $pin] getNet]
   }
   puts "eco1: [$flop getName] added, clocked with [$reference getName] on [[[$reference findITerm CLK] getNet] getName]"
 }
@@ -318,8 +306,6 @@ foreach flop $new_flops {
   [$flop findITerm SI] connect $link
   [$next findITerm SI] disconnect
   [$next findITerm SI] connect [[$flop findITerm QN] getNet]
-  touch $link
-  touch [[$flop findITerm QN] getNet]
   for {set chain 0} {$chain < 8} {incr chain} {
     set index [lsearch -exact [lindex $chains $chain] $next]
     if {$index >= 0} {

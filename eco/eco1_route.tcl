@@ -16,12 +16,13 @@ set block [ord::get_db_block]
 # spacing of 20 nm on M2 and M3 (M2.S.6 and M3.S.6 in sign-off's DRC). Where sign-off's
 # routing check found a new wire at a held wire's corner, a small routing blockage on
 # that layer keeps the new wire away.
+set dbu [$block getDbUnitsPerMicron]
+set half [expr {$dbu * 0.03}]
 foreach line [split [string trim [exec cat eco/eco1_keepouts.txt]] \n] {
   if {[string match #* $line]} continue
   lassign $line layer x y
-  set half [expr {[$block getDbUnitsPerMicron] * 0.03}]
-  set x [expr {round($x * [$block getDbUnitsPerMicron])}]
-  set y [expr {round($y * [$block getDbUnitsPerMicron])}]
+  set x [expr {round($x * $dbu)}]
+  set y [expr {round($y * $dbu)}]
   odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
     [expr {int($x - $half)}] [expr {int($y - $half)}] [expr {int($x + $half)}] [expr {int($y + $half)}]
 }
