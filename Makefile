@@ -1,7 +1,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 THREADS ?= 8
 
-BUILD ?= build/dbf
+BUILD ?= build/dbf_1200
 ORFS_WORK := $(abspath build/orfs)
 ORFS_RESULTS := $(ORFS_WORK)/results/asap7/dbf/base
 ORFS_REPORTS := $(ORFS_WORK)/reports/asap7/dbf/base
@@ -26,7 +26,7 @@ SYNTH_RUN := $(ORFS) clean_synth && $(ORFS) synth \
   && cp $(ORFS_RESULTS)/1_synth.sdc $(BUILD)/1_synth.sdc \
   && cp $(ORFS_REPORTS)/synth_stat.txt $(BUILD)/reports/synth_stat.txt
 
-.PHONY: all synth floorplan scan pdn place stitch placed cts grt route extract eco eco2 finish signoff signoff-1.0 signoff-eco1 ir-floorplan check-floorplan \
+.PHONY: all synth floorplan scan pdn place stitch placed cts grt route extract eco eco2 finish signoff ir-floorplan check-floorplan \
   check-floorplan-fails scan-shift scan-shift-fails four-state four-state-fails module-equiv module-equiv-fails \
   own-checks clock-report ci clean
 
@@ -59,7 +59,7 @@ stitch: place
 	  $(STAGE) 3_2_stitch $(BUILD)/3_2_stitch.odb $(OPENROAD) flow/scan_stitch.tcl
 
 placed: stitch
-	@STAGE_INPUTS="$(BUILD)/3_2_stitch.odb constraints/func.sdc $(SETUP) flow/repair.tcl flow/report_timing.tcl" \
+	@STAGE_INPUTS="$(BUILD)/3_2_stitch.odb constraints/func.sdc $(SETUP) flow/repair.tcl flow/spares.tcl flow/report_timing.tcl" \
 	  $(STAGE) 3_3_placed $(BUILD)/3_3_placed.odb $(OPENROAD) flow/repair.tcl
 
 # CLOCK TREE
@@ -86,12 +86,38 @@ extract: route
 	  $(STAGE) 6_0_extract $(BUILD)/5_route.spef $(OPENROAD) flow/extract.tcl
 
 eco: extract
-	@STAGE_INPUTS="$(BUILD)/5_route.odb $(BUILD)/5_route.spef constraints/func.sdc constraints/shift.sdc $(SETUP) flow/eco.tcl flow/report_timing.tcl" \
+	@STAGE_INPUTS="$(BUILD)/5_route.odb $(BUILD)/5_route.spef constraints/func.sdc constraints/shift.sdc $(SETUP) flow/eco.tcl flow/eco_changes.tcl flow/report_timing.tcl" \
 	  ECO_ROUND=1 $(STAGE) 6_1_eco $(BUILD)/6_1_eco_route.odb $(OPENROAD) flow/eco.tcl
 
 eco2: eco
-	@STAGE_INPUTS="$(BUILD)/6_1_eco_route.odb $(BUILD)/6_1_eco_route.spef constraints/func.sdc constraints/shift.sdc $(SETUP) flow/eco.tcl flow/report_timing.tcl" \
+	@STAGE_INPUTS="$(BUILD)/6_1_eco_route.odb $(BUILD)/6_1_eco_route.spef constraints/func.sdc constraints/shift.sdc $(SETUP) flow/eco.tcl flow/eco_changes.tcl flow/report_timing.tcl" \
 	  ECO_ROUND=2 $(STAGE) 6_2_eco $(BUILD)/6_2_eco_route.odb $(OPENROAD) flow/eco.tcl
+
+# A pin swap that changes no cell and a destroyed wire, on the routed database, must each
+# be found by what the ECO rounds use to decide to route again (tests/cases/eco_swap_pins.tcl).
+.PHONY: eco-changes-check eco-changes-check-fails
+
+eco-changes-check:
+	ECO_CASE_DB=$(BUILD)/5_route.odb $(OPENROAD) tests/cases/eco_swap_pins.tcl
+
+eco-changes-check-fails:
+	mkdir -p $(BUILD)/reports
+	ECO_CASE_DB=$(BUILD)/5_route.odb ECO_CASE_CELLS_ONLY=1 $(OPENROAD) tests/cases/eco_swap_pins.tcl \
+	  > $(BUILD)/reports/eco_changes_fails.log 2>&1; test $$? -eq 1
+	grep -q '^eco changes case: .* 0 cells changed, nets changed: $$' $(BUILD)/reports/eco_changes_fails.log
+	grep -q '^eco changes case: FAIL$$' $(BUILD)/reports/eco_changes_fails.log
+
+# DRY METAL-ONLY ECO
+# One spare buffer connected into a net of the final layout and routed, judged by the
+# sign-off's frozen check with the base layers kept, and by its equivalence check.
+SPARE_ECO := build/dbf_1200_spare_eco
+
+.PHONY: spare-eco
+
+spare-eco: finish
+	@BUILD_DIR=$(BUILD) SPARE_ECO_DIR=$(SPARE_ECO) STAGE_INPUTS="$(BUILD)/final.odb constraints/func.sdc $(SETUP) flow/eco_changes.tcl flow/spare_eco.tcl" \
+	  $(STAGE) spare_eco $(SPARE_ECO)/final.odb $(OPENROAD) flow/spare_eco.tcl
+	signoff run signoff/dbf_1200_spare_eco.toml --only frozen,equiv -j $(THREADS) --out build/signoff/dbf_1200_spare_eco
 
 # FINISHING
 finish: eco2
@@ -99,27 +125,17 @@ finish: eco2
 	  $(STAGE) 6_final $(BUILD)/final.gds $(OPENROAD) flow/finish.tcl
 
 # SIGN-OFF
-# Both layouts, 1.0 and the ECO'd one, are built and judged. The project's own checks
-# and the sign-off command both run, whichever fails. The hand-off views come first,
-# since the sign-off holds the committed ones equal to them, and the IR part of the
-# hand-off comes from the sign-off's own power run. With make -j2 the 1.0 layout is
-# judged while the ECO routes, so the sign-off then takes fewer jobs.
+# The layout and its hand-off views are built, then the project's own checks and the
+# sign-off command both run, whichever fails, and the IR part of the hand-off comes from
+# the sign-off's own power run. The hand-off views come first, since the sign-off holds
+# the committed ones equal to them.
 SIGNOFF_JOBS ?= $(THREADS)
 
-signoff: signoff-1.0 signoff-eco1
-
-signoff-1.0: handoff
+signoff: handoff
 	@status=0; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	signoff run signoff/dbf.toml -j $(SIGNOFF_JOBS) --out build/signoff/dbf || status=1; \
+	signoff run signoff/dbf_1200.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory handoff-power || status=1; \
-	exit $$status
-
-signoff-eco1: eco1-handoff
-	@status=0; \
-	$(MAKE) --no-print-directory own-checks $(ECO1_CHECKS) || status=1; \
-	signoff run signoff/dbf_eco1.toml -j $(SIGNOFF_JOBS) --out build/signoff/dbf_eco1 || status=1; \
-	$(MAKE) --no-print-directory handoff-power $(ECO1_CHECKS) || status=1; \
 	exit $$status
 
 # ANALYSIS
@@ -128,7 +144,7 @@ IR_DB ?= $(BUILD)/2_3_pdn.odb
 export IR_DB
 
 ir-floorplan: pdn
-	@STAGE_INPUTS="$(IR_DB) constraints/func.sdc signoff/dbf.limits.toml $(SETUP) flow/ir_floorplan.tcl" \
+	@STAGE_INPUTS="$(IR_DB) constraints/func.sdc signoff/dbf_1200.limits.toml $(SETUP) flow/ir_floorplan.tcl" \
 	  $(STAGE) ir_floorplan $(BUILD)/reports/ir_floorplan.rpt $(OPENROAD) flow/ir_floorplan.tcl
 
 # Insertion delay and skew of each clock, by mode and corner, on the final layout.
@@ -204,7 +220,8 @@ four-state-fails:
 	done
 
 OWN_CHECKS := check-floorplan check-floorplan-fails scan-shift four-state module-equiv handoff-check handoff-check-fails \
-  handoff-sdc-check handoff-sdc-check-fails handoff-pin-access handoff-pin-access-fails clock-report
+  handoff-sdc-check handoff-sdc-check-fails handoff-pin-access handoff-pin-access-fails pin-compare pin-compare-fails \
+  eco-changes-check eco-changes-check-fails clock-report
 OWN_EXTRA ?=
 
 own-checks:
@@ -227,7 +244,7 @@ clean:
 HANDOFF := $(BUILD)/handoff
 HANDOFF_VIEWS := func:SS func:TT func:FF shift:SS shift:FF
 HANDOFF_OPENROAD := openroad -no_init -no_splash -threads 4 -exit
-SIGNOFF_OUT ?= build/signoff/dbf
+SIGNOFF_OUT ?= build/signoff/dbf_1200
 HARNESS := $(HANDOFF)/check
 HARNESS_TOLERANCE := 5
 
@@ -263,7 +280,7 @@ handoff-power:
 	@test -d $(SIGNOFF_OUT)/power -a -d $(SIGNOFF_OUT)/ir || \
 	  { echo "handoff: no sign-off power and IR run in $(SIGNOFF_OUT), run the sign-off on this layout first"; exit 1; }
 	mkdir -p $(HANDOFF)
-	python3 scripts/handoff_ir.py $(SIGNOFF_OUT) $(HANDOFF) signoff/dbf.limits.toml
+	python3 scripts/handoff_ir.py $(SIGNOFF_OUT) $(HANDOFF) signoff/dbf_1200.limits.toml
 
 # The chip harness reads the views into a top of its own and times every port at SS
 # (setup) and FF (hold), against the flat netlist with its SPEF under the same SDC.
@@ -329,6 +346,30 @@ handoff-pin-access-fails: $(HARNESS)/tech_overlap.lef
 	  > $(PIN_ACCESS)/enclosed/route.log 2>&1; test $$? -eq 1
 	grep -q "^FAIL pin s_axis_tdata\[5\] is reached through the block's obstruction on M4" $(PIN_ACCESS)/enclosed/route.log
 	test `grep -c '^FAIL' $(PIN_ACCESS)/enclosed/route.log` -eq 1
+
+# PINS AGAINST RELEASE 1.1
+# The abstract's pin shapes, direction and use against those of release 1.1, read from
+# its release commit. PINS_MOVED names a pin that a report shows must move (none). A copy
+# with ring_out_valid moved onto the notch edge must fail on that pin alone.
+PINS_BEFORE_COMMIT = $(RELEASE_1.1)
+PINS_BEFORE := $(HANDOFF)/pins_1.1/dbf.lef
+PINS_MOVED ?=
+
+.PHONY: pin-compare pin-compare-fails
+
+$(PINS_BEFORE):
+	mkdir -p $(@D)
+	git show $(PINS_BEFORE_COMMIT):views/dbf.lef > $@.part && mv $@.part $@
+
+pin-compare: $(PINS_BEFORE)
+	python3 scripts/pin_compare.py $(PINS_BEFORE) $(HANDOFF)/dbf.lef $(if $(PINS_MOVED),--moved $(PINS_MOVED))
+
+pin-compare-fails: $(PINS_BEFORE)
+	mkdir -p $(HANDOFF)/pins_1.1/bad
+	python3 tests/cases/handoff_break_view.py notch-pin $(HANDOFF)/dbf.lef ring_out_valid $(HANDOFF)/pins_1.1/bad/dbf.lef
+	python3 scripts/pin_compare.py $(PINS_BEFORE) $(HANDOFF)/pins_1.1/bad/dbf.lef > $(HANDOFF)/pins_1.1/bad/compare.log; test $$? -eq 1
+	grep -q '^FAIL pin ring_out_valid: shapes' $(HANDOFF)/pins_1.1/bad/compare.log
+	test `grep -c '^FAIL' $(HANDOFF)/pins_1.1/bad/compare.log` -eq 1
 
 # PLAIN SDC VIEWS
 # The sign-off SDC sources /opt/signoff/sdc.tcl for at_mean_arrival, which a chip's STA
@@ -412,161 +453,12 @@ handoff-sdc-check-fails: $(HANDOFF_SDC_WORK)/signoff_func_SS.tsv
 	  func_SS:$(HANDOFF_SDC_WORK)/signoff_func_SS.tsv:$(HANDOFF_SDC_BAD)/sourcing.tsv > $(HANDOFF_SDC_BAD)/sourcing.log; test $$? -eq 1
 	grep -q '^FAIL func SS: cannot read .*sourcing.tsv' $(HANDOFF_SDC_BAD)/sourcing.log
 
-# DATA SLEW
-# Signal nets over the data slew limit at SS and FF, on the final layout with its own
-# extraction. The report judges nothing. slew-check judges only the nets driven by
-# the instances that SLEW_DRIVERS matches, and fails on any of them over the limit.
-SLEW_LIMIT ?= 200
-SLEW_DIR ?= $(BUILD)/reports
-SLEW_DRIVERS ?=
-SLEW_RUN = SLEW_DB=$(BUILD)/final.odb SLEW_SPEF=$(BUILD)/final.spef SLEW_MODE=func
-
-.PHONY: slew-report slew-check slew-check-fails
-
-slew-report:
-	mkdir -p $(SLEW_DIR)
-	for corner in SS FF; do \
-	  log=$(SLEW_DIR)/slew_func_$$corner.log; \
-	  $(SLEW_RUN) SLEW_CORNER=$$corner SLEW_LIMIT=$(SLEW_LIMIT) SLEW_OUT=$(SLEW_DIR)/slew_func_$$corner.rpt \
-	    $(OPENROAD) scripts/slew_report.tcl > $$log 2>&1 || { tail -5 $$log; exit 1; }; \
-	  tail -1 $$log; \
-	done
-
-slew-check:
-	@test -n "$(SLEW_DRIVERS)" || { echo "slew check: SLEW_DRIVERS names no instances"; exit 1; }
-	mkdir -p $(SLEW_DIR)
-	status=0; \
-	for corner in SS FF; do \
-	  log=$(SLEW_DIR)/slew_check_$$corner.log; \
-	  $(SLEW_RUN) SLEW_CORNER=$$corner SLEW_LIMIT=$(SLEW_LIMIT) SLEW_DRIVERS='$(SLEW_DRIVERS)' \
-	    SLEW_OUT=$(SLEW_DIR)/slew_check_$$corner.rpt $(OPENROAD) scripts/slew_report.tcl > $$log 2>&1 || status=1; \
-	  grep -E '^(FAIL|slew )' $$log || tail -5 $$log; \
-	done; \
-	exit $$status
-
-# Tap 11's placement buffers judged at FF against 250 ps, under the 293.4 ps of their
-# worst net on the 1.0 layout, must fail on that net alone.
-slew-check-fails:
-	mkdir -p $(SLEW_DIR)
-	$(SLEW_RUN) SLEW_CORNER=FF SLEW_LIMIT=250 SLEW_DRIVERS='u_weight/g_tap[11].u_tap/place*' \
-	  SLEW_OUT=$(SLEW_DIR)/slew_check_fails.rpt $(OPENROAD) scripts/slew_report.tcl \
-	  > $(SLEW_DIR)/slew_check_fails.log 2>&1; test $$? -eq 1
-	grep -q '^FAIL u_weight/g_tap\[11\]\.u_tap/net1661 293\.4 ps' $(SLEW_DIR)/slew_check_fails.log
-	grep -q '^slew check: func FF, 1 of ' $(SLEW_DIR)/slew_check_fails.log
-
-# PORT ARCS AGAINST 1.0
-# Every setup, hold and clock-to-output arc of the func Liberty at SS and FF, against
-# the committed 1.0 views. A view with one setup arc moved by 3 ps must fail on it.
-LIBERTY_BEFORE ?= views/1.0
-LIBERTY_LIMIT := 2.0
-
-.PHONY: liberty-compare liberty-compare-fails
-
-liberty-compare:
-	python3 scripts/liberty_compare.py --limit $(LIBERTY_LIMIT) --table $(HANDOFF)/liberty_compare.tsv \
-	  SS:$(LIBERTY_BEFORE)/dbf_func_SS.lib:$(HANDOFF)/dbf_func_SS.lib FF:$(LIBERTY_BEFORE)/dbf_func_FF.lib:$(HANDOFF)/dbf_func_FF.lib
-
-liberty-compare-fails:
-	mkdir -p $(HANDOFF)/bad
-	python3 tests/cases/liberty_move_arc.py $(HANDOFF)/dbf_func_SS.lib 's_axis_tdata[5]' setup_rising 3.0 $(HANDOFF)/bad/dbf_func_SS.lib
-	python3 scripts/liberty_compare.py --limit $(LIBERTY_LIMIT) SS:$(LIBERTY_BEFORE)/dbf_func_SS.lib:$(HANDOFF)/bad/dbf_func_SS.lib \
-	  > $(HANDOFF)/bad/liberty_compare.log; test $$? -eq 1
-	grep -q '^FAIL SS s_axis_tdata\[5\] setup_rising: moved [0-9.]* ps' $(HANDOFF)/bad/liberty_compare.log
-	test `grep -c '^FAIL' $(HANDOFF)/bad/liberty_compare.log` -eq 1
-
-# ECO1
-# The functional ECO of release 1.1 runs on the routed 1.0 database. Its RTL and
-# bench are the 1.0 files with the patches in eco/ applied to a copy.
-ECO1 := build/dbf_eco1
-ECO1_SRC := $(ECO1)/src
-
-.PHONY: eco1-src eco1-bench-fails eco1-synth eco1-netlists eco1 eco1-extract eco1-eco eco1-finish eco1-handoff
-
-eco1-src:
-	rm -rf $(ECO1_SRC)
-	mkdir -p $(ECO1_SRC)
-	cp -r rtl tb $(ECO1_SRC)/
-	patch -s -p1 -d $(ECO1_SRC) < eco/eco1_rtl.patch
-	test ! -s eco/eco1_bench.patch || patch -s -p1 -d $(ECO1_SRC) < eco/eco1_bench.patch
-
-# The steps that eco1 adds to the bench must fail on the 1.0 RTL: the clk reset steps
-# of resets and bist, and the ring reset steps of bist_fault.
-ECO1_ON_RELEASE := $(ECO1)/bench_on_1.0
-
-eco1-bench-fails: eco1-src
-	mkdir -p $(ECO1_ON_RELEASE)
-	python3 tests/cases/eco1_bench_on_release.py $(ECO1_ON_RELEASE)
-	signoff run $(ECO1_ON_RELEASE)/dbf.toml --only design,bench -j $(THREADS) --out $(ECO1_ON_RELEASE)/signoff \
-	  > $(ECO1_ON_RELEASE)/signoff.log 2>&1; test $$? -eq 1
-	grep -q 'fail run/test=resets: BENCH FAIL: .* clk reset released at hand-back' $(ECO1_ON_RELEASE)/signoff.log
-	grep -q 'fail run/test=bist: BENCH FAIL: .* clk reset released at hand-back' $(ECO1_ON_RELEASE)/signoff.log
-	grep -q 'fail run/test=bist_fault.*BENCH FAIL: .* ring reset released at hand-back' $(ECO1_ON_RELEASE)/signoff.log
-	test `grep -c '^ *fail run/' $(ECO1_ON_RELEASE)/signoff.log` -eq 3
-
-# The patched copy is synthesized with the 1.0 settings, so that every unchanged
-# module comes out gate for gate as in 1.0.
-ECO1_ORFS_WORK := $(abspath build/orfs_eco1)
-ECO1_ORFS_RESULTS := $(ECO1_ORFS_WORK)/results/asap7/dbf/base
-ECO1_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(abspath eco/eco1_config.mk) WORK_HOME=$(ECO1_ORFS_WORK) \
-  NUM_CORES=$(THREADS) DONT_USE_CELLS='$(DONT_USE)'
-ECO1_SYNTH_RUN := $(ECO1_ORFS) clean_synth && $(ECO1_ORFS) synth \
-  && cp $(ECO1_ORFS_RESULTS)/1_2_yosys.v $(ECO1)/1_synth.v \
-  && cp $(ECO1_ORFS_RESULTS)/1_synth.sdc $(ECO1)/1_synth.sdc
-
-eco1-synth: eco1-src
-	@BUILD_DIR=$(ECO1) STAGE_INPUTS="$(patsubst rtl/%,$(ECO1_SRC)/rtl/%,$(RTL)) flow/config.mk eco/eco1_config.mk constraints/func.sdc" \
-	  STAGE_SETTINGS="$(DONT_USE)" $(STAGE) 1_synth $(ECO1)/1_synth.v bash -c "$(ECO1_SYNTH_RUN)"
-
-# Both synthesized netlists as databases, for the ECO to walk.
-eco1-netlists: eco1-synth synth
-	@BUILD_DIR=$(ECO1) ECO_NETLIST=$(ECO1)/1_synth.v ECO_NETLIST_DB=$(ECO1)/1_synth.odb \
-	  STAGE_INPUTS="$(ECO1)/1_synth.v $(SETUP) eco/eco1_netlist.tcl" \
-	  $(STAGE) 1_synth_db $(ECO1)/1_synth.odb $(OPENROAD) eco/eco1_netlist.tcl
-	@BUILD_DIR=$(ECO1) ECO_NETLIST=$(BUILD)/1_synth.v ECO_NETLIST_DB=$(ECO1)/1_0_synth.odb \
-	  STAGE_INPUTS="$(BUILD)/1_synth.v $(SETUP) eco/eco1_netlist.tcl" \
-	  $(STAGE) 1_0_synth_db $(ECO1)/1_0_synth.odb $(OPENROAD) eco/eco1_netlist.tcl
-
-# The ECO itself, on the final 1.0 database. Its changed nets are routed in a session
-# of their own with every other wire held, and spliced back. From its route on, the 1.0
-# flow's own extraction, ECO rounds and finishing run on the ECO's build folder.
-eco1: eco1-netlists finish
-	@BUILD_DIR=$(ECO1) ECO_START=$(BUILD)/final.odb \
-	  STAGE_INPUTS="$(BUILD)/final.odb $(ECO1)/1_synth.odb $(ECO1)/1_0_synth.odb constraints/func.sdc constraints/shift.sdc $(SETUP) eco/eco1.tcl" \
-	  $(STAGE) eco1 $(ECO1)/eco1_held.def $(OPENROAD) eco/eco1.tcl
-	@BUILD_DIR=$(ECO1) STAGE_INPUTS="$(ECO1)/eco1_held.def eco/eco1_keepouts.txt $(SETUP) eco/eco1_route.tcl" \
-	  $(STAGE) eco1_route $(ECO1)/eco1_routed.def $(OPENROAD) eco/eco1_route.tcl
-	@BUILD_DIR=$(ECO1) STAGE_INPUTS="$(ECO1)/eco1_routed.def $(ECO1)/eco1_nets.txt $(ECO1)/5_1_eco1_grt.odb eco/eco1_wires.py $(SETUP) eco/eco1_splice.tcl" \
-	  $(STAGE) eco1_splice $(ECO1)/5_route.odb bash -c "python3 eco/eco1_wires.py $(ECO1)/eco1_routed.def $(ECO1)/eco1_nets.txt $(ECO1)/eco1_wires.txt && $(OPENROAD) eco/eco1_splice.tcl"
-
-eco1-extract: eco1
-	@BUILD_DIR=$(ECO1) STAGE_INPUTS="$(ECO1)/5_route.odb $(SETUP) flow/extract.tcl" \
-	  $(STAGE) 6_0_extract $(ECO1)/5_route.spef $(OPENROAD) flow/extract.tcl
-
-eco1-eco: eco1-extract
-	@BUILD_DIR=$(ECO1) STAGE_INPUTS="$(ECO1)/5_route.odb $(ECO1)/5_route.spef constraints/func.sdc constraints/shift.sdc $(SETUP) flow/eco.tcl flow/report_timing.tcl" \
-	  ECO_ROUND=1 $(STAGE) 6_1_eco $(ECO1)/6_1_eco_route.odb $(OPENROAD) flow/eco.tcl
-	@BUILD_DIR=$(ECO1) STAGE_INPUTS="$(ECO1)/6_1_eco_route.odb $(ECO1)/6_1_eco_route.spef constraints/func.sdc constraints/shift.sdc $(SETUP) flow/eco.tcl flow/report_timing.tcl" \
-	  ECO_ROUND=2 $(STAGE) 6_2_eco $(ECO1)/6_2_eco_route.odb $(OPENROAD) flow/eco.tcl
-
-eco1-finish: eco1-eco
-	@BUILD_DIR=$(ECO1) STAGE_INPUTS="$(ECO1)/6_2_eco_route.odb constraints/func.sdc $(SETUP) flow/finish.tcl" \
-	  $(STAGE) 6_final $(ECO1)/final.gds $(OPENROAD) flow/finish.tcl
-
-eco1-handoff: eco1-finish
-	@$(MAKE) --no-print-directory handoff-views BUILD=$(ECO1)
-
-# The own checks on the ECO'd layout read its final database, and hold the nets that
-# its new cells drive to the data slew limit.
-ECO1_CHECKS := BUILD=$(ECO1) CHECK_DB=$(ECO1)/final.odb DESIGN_JSON=eco/eco1_design.json OWN_WORK=build/own/eco1 \
-  SIGNOFF_OUT=build/signoff/dbf_eco1 OWN_EXTRA='slew-check liberty-compare liberty-compare-fails' SLEW_DRIVERS='eco1_* u_ctrl/u_sync_bist_captured/*'
-
 # PICTURES
 # The pictures are always redrawn, so that a BUILD from another run never leaves stale ones.
 PICTURES_DIR ?= runs
 PYTHON_EXE ?= python3
 
-.PHONY: pictures eco1-picture
+.PHONY: pictures
 
 $(BUILD)/clock_tree.txt: $(BUILD)/final.odb scripts/clock_tree_dump.tcl
 	CLOCK_DB=$< CLOCK_DUMP=$@ $(OPENROAD) scripts/clock_tree_dump.tcl > /dev/null
@@ -577,7 +469,25 @@ pictures: $(BUILD)/final.gds $(BUILD)/final.def $(BUILD)/clock_tree.txt
 	$(PYTHON_EXE) scripts/layout_picture.py --overview $(BUILD)/final.def $(PICTURES_DIR)/dbf_overview.png 800
 	$(PYTHON_EXE) scripts/clock_tree_picture.py $(BUILD)/clock_tree.txt $(PICTURES_DIR)/dbf_clock_tree.png 1200
 
-# The ECO'd layout with the cells that eco1 added marked in red.
-eco1-picture: $(ECO1)/final.def
-	mkdir -p $(PICTURES_DIR)
-	$(PYTHON_EXE) scripts/layout_picture.py --overview $(ECO1)/final.def $(PICTURES_DIR)/dbf_eco1.png 800 'eco1_*' 'u_ctrl/u_sync_bist_captured/*'
+# RELEASES
+# Releases 1.0 and 1.1 are rebuilt from their release commits, each in a tree of its
+# own under build/release, and judged there as their README states: make signoff, which
+# builds the layouts and their views, runs the project's own checks and the sign-off
+# command. The log of each rebuild is build/release/VERSION.log; the verdict lines are
+# its SIGNOFF lines and its own-check summaries.
+RELEASE_1.0 := c7ee23314f535274e0cce03d6d369f794c5ee357
+RELEASE_1.1 := c873aba29c94b11905e5d996ac98406af299adc3
+RELEASE_JOBS ?= 1
+
+.PHONY: release-1.0 release-1.1 releases
+
+releases: release-1.0 release-1.1
+
+release-1.0 release-1.1: release-%:
+	@test -n "$(RELEASE_$*)" || { echo "release $*: no release commit"; exit 1; }
+	rm -rf build/release/$*
+	mkdir -p build/release/$*
+	git archive $(RELEASE_$*) | tar -x -C build/release/$*
+	cd build/release/$* && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL \
+	  $(MAKE) -j$(RELEASE_JOBS) signoff THREADS=$(THREADS) > ../$*.log 2>&1; status=$$?; \
+	  grep -E '^SIGNOFF|^own checks' ../$*.log; exit $$status

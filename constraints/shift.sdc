@@ -21,6 +21,10 @@ set_case_analysis 1 [get_ports scan_en]
 # Shift mode holds the synchronized resets inactive.
 set_case_analysis 1 [get_ports test_mode]
 
+# DATA SLEW
+# A quarter of the clk period less 10%: 0.9 x 833 / 4 = 187 ps, on every net.
+set_max_transition 187 [current_design]
+
 # PORT DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
@@ -48,21 +52,21 @@ set_output_delay {*}$ring_outside -min 0 [get_ports {ring_out_valid ring_out_dat
 set_input_delay {*}$clk_outside 0 [get_ports rst_n]
 set_input_delay {*}$ring_outside 0 [get_ports ring_rst_n]
 # rst_n asserts asynchronously into its reset synchronizer: bound the wire.
-set_max_delay 889 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 833 -ignore_clock_latency -from [get_ports rst_n]
 # rst_n asserts asynchronously into its reset synchronizer: no removal check.
 set_false_path -hold -from [get_ports rst_n]
 # ring_rst_n asserts asynchronously into its reset synchronizer: bound the wire.
-set_max_delay 889 -ignore_clock_latency -from [get_ports ring_rst_n]
+set_max_delay 833 -ignore_clock_latency -from [get_ports ring_rst_n]
 # ring_rst_n asserts asynchronously into its reset synchronizer: no removal check.
 set_false_path -hold -from [get_ports ring_rst_n]
 
 # CROSSINGS
 # clk and ring_clk are asynchronous, and every crossing passes a synchronizer or a
 # qualified load: bound the wire to one clk period.
-set_max_delay 889 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay 833 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # Asynchronous crossing from clk to ring_clk: no hold check.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # Asynchronous crossing from ring_clk to clk: bound the wire to one clk period.
-set_max_delay 889 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay 833 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # Asynchronous crossing from ring_clk to clk: no hold check.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

@@ -230,9 +230,21 @@ Data is all zeros or all ones over the full 64 bits. Every read is compared, and
 
 The filter domain lowers its acknowledge when it sees BIST_DONE high through a two-flop synchronizer of its own. BIST_DONE is set only by a capture, so the acknowledge stands until the result has been taken, however long a ring reset lasts. The ring's acknowledge synchronizer and edge register reset to 0, so an acknowledge that is still high after a ring reset belongs to a run whose result has not been captured and is taken as a rising edge. Its settle count resets to 2, so BIST_BUSY reads 1 for the two cycles that the synchronizer needs after a ring reset, as in the commit handshake.
 
-After a clk reset the filter domain holds its START synchronizer in reset for 32 clk cycles. A clk reset shortly after the acknowledge rose can leave the ring capturing the result and clearing START up to two ring cycles (22.5 clk cycles) plus the synchronizer after the acknowledge fell. Until START has fallen the filter domain must not take it again, or it would start a second run that nobody asked for. 32 cycles after the reset ends cover that with one ring cycle of margin, because the reset itself lasts at least four cycles.
+After a clk reset the filter domain holds its START synchronizer in reset for 32 clk cycles. A clk reset shortly after the acknowledge rose can leave the ring capturing the result and clearing START up to two ring cycles (20 ns) after the acknowledge fell, and the START synchronizer needs two more clk cycles to see it fall. Until then the filter domain must not take START again, or it would start a second run that nobody asked for. The acknowledge falls on the first edge of the reset, and the reset lasts at least four cycles, so START is first sampled at least 36 clk cycles after the acknowledge fell:
 
-A run takes 2,560 cycles plus the drain and a few cycles of pipeline, about 2.4 us at 889 ps. The line buffer contents are lost, and the next frame's first two rows rewrite them before any unmasked use.
+================================  ===========  ===========
+Hold-off after a clk reset        889 ps       833 ps
+================================  ===========  ===========
+first sample, 4 + 32 cycles       32.0 ns      30.0 ns
+START down, 2 ring cycles         20.0 ns      20.0 ns
+synchronizer, 2 clk cycles        1.8 ns       1.7 ns
+margin                            10.2 ns      8.3 ns
+margin in ring cycles             1.02         0.83
+================================  ===========  ===========
+
+The 32 cycles stay at 833 ps. The margin falls to 0.83 of a ring cycle and still covers the two ring cycles in full. The locked bench's clk reset steps around the hand-back (tests resets and bist) run at 833 ps and pass (Verification, Runs).
+
+A run takes 2,560 cycles plus the drain and a few cycles of pipeline, about 2.4 us at 889 ps and 2.2 us at 833 ps. The line buffer contents are lost, and the next frame's first two rows rewrite them before any unmasked use.
 
 Resets
 ------
@@ -272,7 +284,16 @@ Release 1.1 changes the BIST handshake by the functional ECO eco1, made on the s
 - A ring reset released from 19.9 ns before the acknowledge rises to 31.3 ns after it loses the result, in 42 of 54 steps. BIST_DONE and BIST_RESULT stay 0. The ring's acknowledge synchronizer and edge register reset to 1, so an acknowledge already high at the release never shows an edge, and one that rises during the reset falls 32 clk cycles later, before the ring can see it.
 - A clk reset released from 5.3 to 24.0 ns after the acknowledge rises starts a second run in 12 of 50 steps. The ring has seen the acknowledge, captures the result and clears START, but the filter domain samples START again before it has fallen.
 
-eco1 makes the changes described under Memory BIST: the acknowledge falls on BIST_DONE, the ring's BIST acknowledge synchronizer resets to 0, and the START synchronizer is held in reset for 32 cycles after a clk reset. It adds two flip-flops (the BIST_DONE synchronizer) and changes the next state of twelve others. The 1.0 RTL, bench and flow stay as they are, so that make still rebuilds the 1.0 layout, and the RTL and bench changes are patches that make applies to a copy.
+eco1 makes the changes described under Memory BIST: the acknowledge falls on BIST_DONE, the ring's BIST acknowledge synchronizer resets to 0, and the START synchronizer is held in reset for 32 cycles after a clk reset. It adds two flip-flops (the BIST_DONE synchronizer) and changes the next state of twelve others. On the 1.x line the RTL, bench and flow of 1.0 stayed as they were, and eco1's RTL and bench changes were patches that make applied to a copy (``eco/``, built from the release commit of 1.1).
+
+Release 2.0 is a new layout of the 1.1 function at 833 ps. eco1's patches are folded into the RTL and the bench, and the RTL changes below keep every port cycle of 1.1, which the locked bench holds. Each is timing work at 833 ps, and each names the report line that is its reason.
+
+- The input FIFO keeps its two entries as a head and a tail register instead of two entries with read and write pointers, so the head decision reads the head's fields from flops. Reason: the 1.0 sign-off timing at SS (``make signoff`` at commit 20fff99, func) has ``u_axis_in/read_pointer`` to ``u_linebuf/g_slot[1].g_entry[1].u_gate/u_icg_copy_3/ENA`` at +18.6 ps against 889 ps, -37.4 ps at 833 ps, the worst of 247 endpoints behind the head select.
+- Each tap holds its own copy of the range shift, loaded through the table's row-0 gate in the same cycle as the table (Apply points). Reason: the same report has ``u_weight/range_shift`` to 96 tap registers at +28.0 ps, -28.0 ps at 833 ps, behind one register with 21 taps of shifter on each bit.
+- The amplitude weight is looked up in the active and the shadow table at once, in two instances of one lookup module, and the take picks the result. Reason: the first placement at 833 ps (run 18a) has ``u_ctrl/u_sync_commit/sync_out`` through the take and the shadow table select to ``u_linebuf/even_pixel[18]`` at +12.9 ps, the worst endpoint. The commit is still taken in the same cycle, and no synchronizer stage is copied or moved.
+- The prefetch entries of the line buffer select their data by the write match alone, and the late pop only closes the clock gate. Reason: the second placement (run 18b) has ``u_ctrl/u_sync_bist/sync_out`` through the stop, the forward decision, the window's consume and the pop to ``u_linebuf/g_slot[3].g_entry[0].stored[3]`` at +11.3 ps. An entry that is popped is never captured in the same cycle, which an assertion in the RTL holds.
+
+The copies add 84 flip-flops. The model's cycle table and the latency do not change.
 
 Physical plan
 -------------
@@ -343,42 +364,47 @@ Run 10 used the builder's own settings: it hung up to 187 registers over 130 um 
 Data slew
 ~~~~~~~~~
 
-Every signal net should be held to a slew of 200 ps at SS and at FF. The flow's electrical repair works to the Liberty limit of 320 ps, which is the edge of the characterized tables and not a design target. Release 1.0 was built before this limit was set and keeps nets above it (Verification, Known weaknesses). The cells that the functional ECO eco1 adds are held to it.
+Every net is held to a slew of 0.9 of a quarter of the clk period at every corner and in both modes: 187 ps at 833 ps (200 ps at 889 ps). Both SDCs set it by ``set_max_transition 187``, so the flow's electrical repair works to it at every stage and the sign-off electrical check judges every net against it. The Liberty's own limit of 320 ps is the edge of the characterized tables and not a design target. Releases 1.0 and 1.1 had the limit in this document only, and the flow repaired to 320 ps: the 1.0 layout keeps 73 nets above 200 ps at SS and 44 at FF (Verification, Known weaknesses of 1.x).
 
-A data edge is commonly kept under a quarter to a third of the clock period at the slow corner, which at 889 ps is 222 to 296 ps. The ASAP7 tables favour the lower end. Their input slews run from 5 to 320 ps on points that double, so the last step, from 160 to 320 ps, is a single linear interpolation across a doubling of slew, and every delay above 320 ps is extrapolated. Across that step the A to Y rise delay of NAND2x1_ASAP7_75t_R at SS and 2.88 fF grows from 76.6 to 104.9 ps. Slow edges also keep both networks of the gates they drive conducting for longer, which adds short-circuit power. As for the clock tree, the limit keeps 10% under the chosen figure on extracted wires.
+A data edge is commonly kept under a quarter to a third of the clock period at the slow corner, which at 833 ps is 208 to 278 ps. The ASAP7 tables favour the lower end. Their input slews run from 5 to 320 ps on points that double, so the last step, from 160 to 320 ps, is a single linear interpolation across a doubling of slew, and every delay above 320 ps is extrapolated. Across that step the A to Y rise delay of NAND2x1_ASAP7_75t_R at SS and 2.88 fF grows from 76.6 to 104.9 ps. Slow edges also keep both networks of the gates they drive conducting for longer, which adds short-circuit power. As for the clock tree, the limit keeps 10% under the chosen figure.
 
-=======================  ======
-Figure                   Slew
-=======================  ======
-Liberty table edge       320 ps
-third of the period      296 ps
-quarter of the period    222 ps
-limit, 0.9 x 222         200 ps
-=======================  ======
+=======================  ============  ============
+Figure                   889 ps        833 ps
+=======================  ============  ============
+Liberty table edge       320 ps        320 ps
+third of the period      296 ps        278 ps
+quarter of the period    222 ps        208 ps
+limit, 0.9 x quarter     200 ps        187 ps
+=======================  ============  ============
 
-The FF tables have the same slew points. Where the slew of a net comes from its wire, FF reads higher than SS, because the FF pin capacitances are larger on the same extraction. On release 1.0, u_weight/g_tap[11].u_tap/net1661 carries 59.8 fF and reaches 274.1 ps at SS, and 69.2 fF and 293.4 ps at FF. The same 200 ps therefore holds at FF. The scan enable tree switches only in shift mode, but it is held to the limit as well, because its edges enter the same tables at the scan enable pins. ``make slew-report`` lists the nets over the limit at both corners.
+The FF tables have the same slew points. Where the slew of a net comes from its wire, FF reads higher than SS, because the FF pin capacitances are larger on the same extraction (on the 1.0 layout, u_weight/g_tap[11].u_tap/net1661 carries 59.8 fF and reaches 274.1 ps at SS, and 69.2 fF and 293.4 ps at FF). The limit therefore applies at FF as well, and to the scan enable tree in shift mode, whose edges enter the same tables.
 
 Timing budgets
 ~~~~~~~~~~~~~~
 
-====================  ======================================================================
-Budget                Derivation
-====================  ======================================================================
-register to register  889 - 27 uncertainty = 862 ps, less setup and 5% OCV on the path
-input ports           889 - 360 outside - 27 = 502 ps from the pin to the first register
-s_axis_tready         889 - 360 - 27 = 502 ps from the register to the pin
-output ports          889 - 440 outside - 27 = 422 ps from the register to the pin
-ring ports            10,000 - 5,000 - 27 = 4,973 ps
-SRAM read             218 ps clock to output (typical view, derated 10%) leaves about 600 ps
-====================  ======================================================================
+The speed grade of release 2.0 runs clk at 833 ps (1.2 GHz). The outside budgets keep the shares of the period that 360 ps and 440 ps were of 889 ps: 40.5% for inputs and s_axis_tready, 49.5% for the other outputs. A share applies to the period of the clock that the port's delay is set on, so the two scan ports that func mode times against ring_clk (scan_in[7], scan_out[7]) take 40.5% and 49.5% of 10 ns. Every set_max_delay (resets, and the crossings between clk and ring_clk) is one clk period, 833 ps, in both modes. The ring clock, the shift clock and the uncertainties of 27 ps (setup) and 8 ps (hold) are unchanged.
 
-Every port input goes to one register and every output comes from one, so the port budgets hold several hundred picoseconds of wire.
+=============================  ======================================  ======================================
+Budget                         833 ps (release 2.0)                    889 ps (releases 1.x)
+=============================  ======================================  ======================================
+register to register           833 - 27 = 806 ps, less setup and OCV   889 - 27 = 862 ps, less setup and OCV
+input ports                    833 - 337.4 - 27 = 468.6 ps             889 - 360 - 27 = 502 ps
+s_axis_tready                  833 - 337.4 - 27 = 468.6 ps             889 - 360 - 27 = 502 ps
+output ports                   833 - 412.3 - 27 = 393.7 ps             889 - 440 - 27 = 422 ps
+ring ports                     10,000 - 5,000 - 27 = 4,973 ps          the same
+scan_in[7], scan_out[7], func  10,000 - 4,050 (4,950) - 27 ps          10,000 - 360 (440) - 27 ps
+SRAM read                      218 ps clock to output leaves ~560 ps   ~600 ps
+=============================  ======================================  ======================================
+
+The SRAM read figure rests on the memory's typical view derated by 10% (an estimate). Every port input goes to one register and every output comes from one, so the port budgets hold several hundred picoseconds of wire.
+
+The 1.125 GHz part is the same layout with its own SDC: clk at 889 ps, budgets of 360 and 440 ps, set_max_delay at 889 ps and a data slew of 200 ps. Every budget of that SDC is at least as long as at 833 ps, and hold checks do not depend on the period, so the 833 ps sign-off covers it. It is not signed off as a separate run.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
 Supply comes from VDD and VSS bumps alternating on a 50 um grid over the block. The grid's first bump lies at (25, 25) um from the box's south-west corner, VDD where the column and row indices have an even sum, and each bump feeds the M9 straps under a 16 x 16 um landing. Bumps over the notch belong to the chip. Each rail has one bump per 5,000 um2.
 
-The SRAM models carry no power, so each SRAM counts 2.5 mW, 20 mW for all eight. Static drop is linear in current, so the requirement of 3% at 1.25 times the virus power is 2.4% at the virus power, which is the limit signed off. At the typical corner (0.70 V) that is 16.8 mV per rail.
+Each SRAM counts twice. The memory's Liberty view carries 1.345 pJ on each edge of its clock pin and 128.9 uW of leakage, which the sign-off power check counts: 3.16 mW an SRAM at 1.125 GHz and 3.36 mW at 1.2 GHz, with the clock running every cycle. The requirement's 2.5 mW an SRAM comes on top, so each SRAM counts 5.66 mW at 1.125 GHz (45.3 of release 1.1's 74.3 mW) and 5.86 mW at 1.2 GHz, 46.9 mW for all eight. Earlier issues of this document said that the SRAM view carries no power; it does. Power and IR drop are therefore conservative estimates, on top of resting on a typical-only view. Static drop is linear in current, so the requirement of 3% at 1.25 times the virus power is 2.4% at the virus power, which is the limit signed off. At the typical corner (0.70 V) that is 16.8 mV per rail.
 
 The grid has followpins on M1 and M2, straps on M5, M6 and M7, and wide power-only straps on M8 and M9 under the bumps. No VDD bump lies east of x = 125 um in the south strip (the bump at x = 175 um is VSS, and the one above it is over the notch), so VDD reaches the strip's east end over 85 um of horizontal straps. M8 carries most of it, and M6 takes the widest strap its width table allows (0.544 um) at twice the M8 density, which lowered the drop there from 2.45% to 1.90% (runs 08 and 09). Each SRAM joins its M4 supply pins to M5 straps, with via stacks up to M9 sized for about 4 W/mm2 over the macros. Static drop is first run at floorplan with the SRAMs' 2.5 mW and a power estimate from the synthesized netlist, and again at sign-off with the virus activity.

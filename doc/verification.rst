@@ -23,27 +23,29 @@ workload    the 1,024 x 40 power-virus frame; pixels per cycle; activity for pow
 apply       staged and all-at-once loads of every register across back-to-back frames; BUSY timing; a set written right after BUSY clears
 ==========  ===================================================================================================================================
 
-Release 1.1 adds steps to three runs through the bench patch of eco1 (``eco/eco1_bench.patch``), so that the run count stays at twelve. Each step places a BIST run against ring_clk by holding back the last pixel of a 16 x 8 frame, and predicts the acknowledge from a calibration run without reset, since the stream resumes as the acknowledge rises (2,616 cycles after the take). A monitor records every span of s_axis_tready low, and STATUS is read once a ring cycle.
+Every run takes ``+period_ns=0.833`` in release 2.0, so the bench, the workload and the power check run at the speed grade's clock. The bench is locked as release 1.1 left it.
+
+Release 1.1 added steps to three runs through the bench patch of eco1, now folded into the bench, so that the run count stays at twelve. Each step places a BIST run against ring_clk by holding back the last pixel of a 16 x 8 frame, and predicts the acknowledge from a calibration run without reset, since the stream resumes as the acknowledge rises (2,616 cycles after the take). A monitor records every span of s_axis_tready low, and STATUS is read once a ring cycle.
 
 - The clk reset steps (resets and bist, 25 each) release a four-cycle reset every 3 clk cycles from 36 cycles before the acknowledge to 36 after, with the acknowledge 2.5 ns (resets) or 7.5 ns (bist) after a ring edge. Each step checks that BIST_DONE never reads 1 while the stream is stopped, that no stop starts after BIST_DONE has read 1, that the last stop is a full run, and that the run ends with BIST_DONE, BIST_RESULT 00 and BIST_BUSY low.
 - The ring reset steps (bist_fault, 51) release a four-cycle ring reset every 1.25 ns from 31.25 ns before the acknowledge to 31.25 ns after, half of them an eighth of a ring cycle off the others, and three more earlier in the run. Each checks one stop, and BIST_DONE with the faulted result ff within 25 reads.
 
-On the 1.0 RTL these steps fail in 12 of 50 clk steps and 42 of 54 ring steps (run 16). On the patched RTL every step passes. The twelve runs take 8.6 s together on Verilator, against 5.2 s before.
+On the 1.0 RTL these steps fail in 12 of 50 clk steps and 42 of 54 ring steps (run 16, ``make eco1-bench-fails`` at the release commit of 1.1). On the 1.1 RTL, and on the RTL of release 2.0 at 833 ps, every step passes.
 
 Own checks
 ----------
 
 Sign-off is the ``signoff`` command. These project scripts cover what it does not:
 
-- scripts/check_floorplan.tcl: utilization over the L (fill left out, so that a final layout is judged as a placed one), the notch, pin edges, SRAM orientation, scan chains and enables, flops outside the chains that the scan plan does not list, routing layers, SLVT share. ``make check-floorplan-fails`` shows it failing on settings that route signals on M9, and on a database with one plain flop added outside the chains.
+- scripts/check_floorplan.tcl: utilization over the L (fill left out, so that a final layout is judged as a placed one), the notch, pin edges, SRAM orientation, scan chains and enables, flops outside the chains that the scan plan does not list (the spare flops are listed), the spare cells (count, groups, inputs tied, outputs open, dont_touch, placed, supplies), routing layers, SLVT share. ``make check-floorplan-fails`` shows it failing on settings that route signals on M9, and on a database with one plain flop added outside the chains.
 - scripts/scan_shift.sh: traces every chain in a netlist and shifts an LFSR pattern through all eight in shift mode. ``make scan-shift-fails`` shows it failing on a cut link and on a scan enable tied low.
 - scripts/four_state.sh: an Icarus run in which no control output may be unknown after minimum-length resets. ``make four-state-fails`` shows it failing with a reset left undriven.
 - scripts/module_equiv.py: proves the synthesized divider (u_div) and adder trees (u_tree) equal to their RTL modules with Yosys, by induction eight cycles deep, with the clock gates modelled as plain gates on both sides. It stood in for the sign-off ``rtl`` item while that item could not pair the divider's registers (runs 08 to 10), and it is kept beside it. ``make module-equiv-fails`` shows the proof failing when two divider flops swap their inputs.
 - scripts/chip_harness.tcl: reads the hand-off LEF and Liberty into a small top, places dbf as a macro and compares every port's setup slack at SS and hold slack at FF with the flat netlist's under the same SDC, within 5 ps. ``make handoff-check-fails`` shows it failing on a Liberty with one arc removed and on a LEF pin moved to the notch edge.
 - scripts/handoff_sdc_check.tcl and .py: time every port of the flat netlist with its SPEF once under the sign-off SDC and once under each plain SDC view, and require equal slacks within 0.01 ps. ``make handoff-sdc-check-fails`` shows it failing on a view with one budget moved by 0.05 ps and on a view that still sources the sign-off environment.
 - scripts/pin_access.tcl: routes a buffer outside the block to every signal pin of the LEF abstract with the detailed router, and requires no DRC marker, no open net and no wire through an obstruction. ``make handoff-pin-access-fails`` shows it failing on a LEF with one pin enclosed.
-- scripts/liberty_compare.py: every setup, hold and clock-to-output arc of the func Liberty at SS and FF against the committed 1.0 views, within 2 ps, for the ECO'd layout. ``make liberty-compare-fails`` shows it failing on a view with one setup arc moved by about 3 ps.
-- scripts/slew_report.tcl: lists the signal nets above the data slew limit of 200 ps at SS and FF, and with ``make slew-check`` fails on any net over the limit that named instances drive (the ECO's cells).
+- scripts/pin_compare.py: every pin of the LEF abstract against release 1.1's (read from its release commit), shapes, layer, direction and use. ``make pin-compare-fails`` shows it failing on ring_out_valid moved onto the notch edge, and on that pin alone.
+- tests/cases/eco_swap_pins.tcl (``make eco-changes-check``): on the routed database, a pin swap that changes no cell must show as two nets with changed pins, and a destroyed wire as one unwired net, which is what the ECO rounds use to decide to route again. The case fails on any other outcome.
 - scripts/clock_report.tcl: insertion delay and skew of each clock by mode and corner on the final layout. It judges nothing, and fails only when it cannot read a report.
 - tests/test_model.py: property and hand-computed checks of the reference model.
 

@@ -15,7 +15,7 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
 export SYNTH_HDL_FRONTEND = slang
 
 export CORNER = WC
-export ABC_CLOCK_PERIOD_IN_PS = 889
+export ABC_CLOCK_PERIOD_IN_PS = 833
 
 # Every module is kept, the small wrappers too, so that cells carry their
 # module's name into placement.

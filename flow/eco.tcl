@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source flow/eco_changes.tcl
 
 # Each round starts from the routed database before it and that database's own
 # extraction, and ends with an extraction of what it routed, so that the next round
@@ -16,11 +17,10 @@ foreach corner {ss ff tt} {
 }
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# Master and placement of every instance before the round, to find what it touched.
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-}
+# Master and placement of every instance, and the pins of every net, before the round,
+# to find what it touched.
+set before [eco_cells $block]
+set nets_before [eco_nets $block]
 
 global_route -start_incremental
 
@@ -96,21 +96,19 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-set changed {}
-foreach inst [$block getInsts] {
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  if {![dict exists $before [$inst getName]] || [dict get $before [$inst getName]] ne $now} {
-    lappend changed $inst
-  }
-}
+set changed [eco_changed_cells $block $before]
+set changed_nets [eco_changed_nets $block $nets_before]
 
 # REROUTED NETS
 # On this block the router's incremental mode stopped with DRT-1231 on pins of untouched
 # nets, first next to the new cells and then, with those nets routed again too, on a scan
 # enable pin (runs 07 and 08). Once anything has changed, every signal wire is therefore
-# routed again along the guides that the global route keeps.
+# routed again along the guides that the global route keeps. A repair can change a net's
+# pins without changing any cell (a pin swap, or a buffer removed and put back by the
+# same name), and the global route then drops that net's wire: a change of pins counts
+# as a change too.
 set rerouted 0
-if {[llength $changed] > 0} {
+if {[llength $changed] > 0 || [llength $changed_nets] > 0} {
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
@@ -120,8 +118,23 @@ if {[llength $changed] > 0} {
     }
   }
 }
-puts "eco: round $round, [llength $changed] cells changed, $rerouted nets routed again"
 global_route -end_incremental
+
+# Any net left without its wire, by the repair or by the incremental global route, sends
+# the round to the detailed router as well.
+set unwired [eco_unwired_nets $block]
+if {[llength $unwired] > 0 && $rerouted == 0} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
+  }
+}
+puts "eco: round $round, [llength $changed] cells changed, [llength $changed_nets] nets with changed pins,\
+  [llength $unwired] nets without a wire, $rerouted nets routed again"
 
 # ROUTE
 set drc_report $build_dir/reports/${result}_drc.rpt

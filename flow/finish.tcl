@@ -55,7 +55,7 @@ write_verilog -include_pwr_gnd $build_dir/final_power.v
 
 # GDS
 # KLayout finds the LEFs named in the technology file relative to the DEF's folder, so
-# the file is made for build/dbf. Read from elsewhere, the DEF would lose its vias with
+# the file is made for build/dbf_1200. Read from elsewhere, the DEF would lose its vias with
 # only a warning. The SRAM has no layout and stays an empty cell.
 set lefs [list $platform_dir/lef/asap7_tech_1x_201209.lef]
 foreach vt {L R SL} {

@@ -121,7 +121,7 @@ foreach name {VDD VSS} {
 # Only the first scene gets power from the timer, so the drop is judged at the
 # slow corner alone.
 set volts 0.63
-regexp -line {^ir_drop_pct\s*=\s*([0-9.]+)} [exec cat signoff/dbf.limits.toml] -> limit
+regexp -line {^ir_drop_pct\s*=\s*([0-9.]+)} [exec cat signoff/dbf_1200.limits.toml] -> limit
 report_power -scene $corner > $report_dir/ir_power_$corner.rpt
 regexp -line {^Total\s+\S+\s+\S+\s+\S+\s+(\S+)} [exec cat $report_dir/ir_power_$corner.rpt] -> total_power
 

@@ -70,6 +70,7 @@ module dbf
   logic       commit_ack;
   logic       bist_req;
   logic       bist_ack;
+  logic       bist_captured;
   logic [7:0] bist_result;
   logic [3:0] stream_errors;
   logic       take;
@@ -307,6 +308,7 @@ module dbf
     .commit_ack     (commit_ack),
     .bist_req       (bist_req),
     .bist_ack       (bist_ack),
+    .bist_captured  (bist_captured),
     .between_frames (between_frames),
     .pipeline_empty (pipeline_empty),
     .linebuf_idle   (linebuf_idle),
@@ -343,6 +345,7 @@ module dbf
     .commit_ack            (commit_ack),
     .bist_req              (bist_req),
     .bist_ack              (bist_ack),
+    .bist_done             (bist_captured),
     .bist_result           (bist_result),
     .stream_errors         (stream_errors)
   );

@@ -38,17 +38,27 @@ module dbf_amp_weight
   end
 
   // LOOKUP
-  // A set taken in the cycle that forwards a frame's first pixel applies to
-  // that pixel, so the lookup reads the shadow table while load is high.
-  logic [3:0]                      lookup_shift;
-  logic [TABLE_SIZE-1:0][WA_W-1:0] lookup_table;
-  logic [AMP_W-1:0]                shifted;
-  logic [3:0]                      index;
+  // A set taken in the cycle that forwards a frame's first pixel applies to that pixel.
+  // Both tables are looked up at once, each in a module of its own so that synthesis
+  // keeps them apart, and load picks the result. The take comes late from the commit
+  // synchronizer, so it drives only the last mux.
+  logic [WA_W-1:0] active_weight;
+  logic [WA_W-1:0] shadow_weight;
 
-  assign lookup_shift = load ? shadow_amp_shift : amp_shift;
-  assign lookup_table = load ? shadow_amp_table : amp_table;
-  assign shifted      = amplitude >> lookup_shift;
-  assign index        = (|shifted[AMP_W-1:4]) ? 4'd15 : shifted[3:0];
-  assign weight       = lookup_table[index];
+  dbf_amp_lookup u_active (
+    .weights   (amp_table),
+    .shift     (amp_shift),
+    .amplitude (amplitude),
+    .weight    (active_weight)
+  );
+
+  dbf_amp_lookup u_shadow (
+    .weights   (shadow_amp_table),
+    .shift     (shadow_amp_shift),
+    .amplitude (amplitude),
+    .weight    (shadow_weight)
+  );
+
+  assign weight = load ? shadow_weight : active_weight;
 
 endmodule

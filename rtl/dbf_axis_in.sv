@@ -35,40 +35,45 @@ module dbf_axis_in
   localparam logic [STORED_W-1:0] PADDING = STORED_W'(1) << (STORED_W - FLAG_W + FLAG_INVALID);
 
   // FIFO
-  logic [1:0][ENTRY_W-1:0] entry;
-  logic                    write_pointer;
-  logic                    read_pointer;
+  // Two registers in arrival order: head holds the oldest pixel and tail the one after
+  // it. The head decision reads the head's fields straight from flops, and the late
+  // pop only enables the head's load; the value it loads is chosen by count, a flop.
+  logic [ENTRY_W-1:0]      incoming;
+  logic [ENTRY_W-1:0]      head;
+  logic [ENTRY_W-1:0]      tail;
   logic [1:0]              count;
   logic                    accept;
   logic                    pop;
-  logic [ENTRY_W-1:0]      head;
+  logic                    head_load;
+  logic                    tail_load;
   logic                    head_valid;
   logic                    head_user;
   logic                    head_last;
   logic [31:0]             head_data;
 
   assign accept     = s_axis_tvalid & s_axis_tready;
-  assign head       = entry[read_pointer];
+  assign incoming   = {s_axis_tlast, s_axis_tuser, s_axis_tdata};
+  assign head_load  = (count == 2'd0) ? accept : pop;
+  assign tail_load  = accept & ((count == 2'd1) ? ~pop : (count == 2'd2));
   assign head_valid = count != 2'd0;
   assign head_user  = head[32];
   assign head_last  = head[33];
   assign head_data  = head[31:0];
 
   always_ff @(posedge clk) begin
-    if (accept) begin
-      entry[write_pointer] <= {s_axis_tlast, s_axis_tuser, s_axis_tdata};
+    if (head_load) begin
+      head <= (count == 2'd2) ? tail : incoming;
+    end
+    if (tail_load) begin
+      tail <= incoming;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_pointer <= 1'b0;
-      read_pointer  <= 1'b0;
-      count         <= 2'd0;
+      count <= 2'd0;
     end else begin
-      write_pointer <= write_pointer ^ accept;
-      read_pointer  <= read_pointer ^ pop;
-      count         <= count + 2'(accept) - 2'(pop);
+      count <= count + 2'(accept) - 2'(pop);
     end
   end
 

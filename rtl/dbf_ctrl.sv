@@ -6,6 +6,7 @@ module dbf_ctrl (
   output logic commit_ack,
   input  logic bist_req,          // START, ring_clk domain
   output logic bist_ack,
+  input  logic bist_captured,     // BIST_DONE, ring_clk domain
   input  logic between_frames,
   input  logic pipeline_empty,
   input  logic linebuf_idle,
@@ -28,8 +29,16 @@ module dbf_ctrl (
   localparam logic [4:0] HOLD_LAST = 5'd31;
 
   // REQUEST SYNCHRONIZERS
-  logic commit_req_sync;
-  logic bist_req_sync;
+  // The START synchronizer stays in reset for 32 cycles after a reset. A reset just
+  // after the acknowledge rose can leave the ring capturing the result and clearing
+  // START up to three ring cycles later, and START must not be taken again meanwhile.
+  logic       commit_req_sync;
+  logic       bist_req_sync;
+  logic       bist_captured_sync;
+  logic [4:0] bist_held;          // cycles since reset
+  logic       bist_settled;
+
+  assign bist_settled = bist_held == HOLD_LAST;
 
   dbf_sync u_sync_commit (
     .clk      (clk),
@@ -40,9 +49,16 @@ module dbf_ctrl (
 
   dbf_sync u_sync_bist (
     .clk      (clk),
-    .rst_n    (rst_n),
+    .rst_n    (rst_n & bist_settled),
     .async_in (bist_req),
     .sync_out (bist_req_sync)
+  );
+
+  dbf_sync u_sync_bist_captured (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .async_in (bist_captured),
+    .sync_out (bist_captured_sync)
   );
 
   // COMMIT
@@ -91,10 +107,11 @@ module dbf_ctrl (
   // BIST
   // From the take the stream stops. The run starts once the window has drained
   // and the line buffer is quiet, and the stream resumes as the result is handed back.
+  // The acknowledge stays high until BIST_DONE comes back, so that a ring reset
+  // of any length cannot lose the result.
   logic       bist_take;
   logic       bist_stop;
   logic       bist_run;
-  logic [4:0] bist_held;
 
   assign bist_take  = bist_req_sync & ~bist_ack & ~bist_stop & between_frames;
   assign bist_start = bist_stop & ~bist_run & ~bist_done & pipeline_empty & linebuf_idle;
@@ -113,13 +130,11 @@ module dbf_ctrl (
 
       if (bist_done) begin
         bist_ack <= 1'b1;
-      end else if (!bist_req_sync && bist_held == HOLD_LAST) begin
+      end else if (bist_captured_sync) begin
         bist_ack <= 1'b0;
       end
 
-      if (!bist_ack) begin
-        bist_held <= '0;
-      end else if (bist_held != HOLD_LAST) begin
+      if (!bist_settled) begin
         bist_held <= bist_held + 5'd1;
       end
     end

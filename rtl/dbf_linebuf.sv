@@ -190,12 +190,16 @@ module dbf_linebuf
                                   : {bank_rdata[2*slot][59:32], bank_rdata[2*slot][27:0]};
 
     for (genvar index = 0; index < 2; index++) begin : g_entry
+      logic              match;
       logic              snoop;
       logic              capture;
       logic              entry_clock;
       logic [PAIR_W-1:0] stored;
 
-      assign snoop   = write_go & (write_slot == 2'(slot)) & (tag[index] == write_word) & ~(pop & (head == 1'(index)));
+      // The data select leaves out the late pop. An entry popped in this cycle is not
+      // captured in it, so where the pop blocks a snoop the gate stays closed.
+      assign match   = write_go & (write_slot == 2'(slot)) & (tag[index] == write_word);
+      assign snoop   = match & ~(pop & (head == 1'(index)));
       assign capture = return_valid & (return_entry == 1'(index));
 
       dbf_clock_gate u_gate (
@@ -206,7 +210,13 @@ module dbf_linebuf
       );
 
       always_ff @(posedge entry_clock) begin
-        stored <= snoop ? write_data : returned;
+        stored <= match ? write_data : returned;
+      end
+
+      always_ff @(posedge clk) begin
+        if (rst_n) begin
+          assert (!(capture && pop && head == 1'(index)));
+        end
       end
 
       assign word[index] = stored;

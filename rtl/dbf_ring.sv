@@ -23,6 +23,7 @@ module dbf_ring
   input  logic                                            commit_ack,
   output logic                                            bist_req,             // START
   input  logic                                            bist_ack,
+  output logic                                            bist_done,            // BIST_DONE
   input  logic [7:0]                                      bist_result,
   input  logic [3:0]                                      stream_errors
 );
@@ -102,9 +103,12 @@ module dbf_ring
   assign class_index = packet_addr[5:3];
 
   // HANDSHAKE SYNCHRONIZERS
-  // Both acknowledges reset to 1, so after a ring reset the node stays busy
-  // until it has seen the filter domain's real level. The edge registers reset
-  // to 1 as well, so the reset value is never taken for a rising edge.
+  // The commit acknowledge resets to 1, so after a ring reset the node stays busy
+  // until it has seen the filter domain's real level, and its edge register resets
+  // to 1 as well, so the reset value is never taken for a rising edge. The BIST
+  // acknowledge and its edge register reset to 0 instead: the filter domain holds
+  // that acknowledge until BIST_DONE comes back, so a level still high after a ring
+  // reset belongs to a run whose result has not been captured.
   logic       commit_ack_sync;
   logic       commit_ack_last;
   logic       commit_ack_rise;
@@ -125,7 +129,7 @@ module dbf_ring
 
   dbf_sync #(
     .WIDTH       (1),
-    .RESET_VALUE (1'b1)
+    .RESET_VALUE (1'b0)
   ) u_sync_bist_ack (
     .clk      (ring_clk),
     .rst_n    (rst_n),
@@ -146,7 +150,7 @@ module dbf_ring
   always_ff @(posedge ring_clk) begin
     if (!rst_n) begin
       commit_ack_last <= 1'b1;
-      bist_ack_last   <= 1'b1;
+      bist_ack_last   <= 1'b0;
     end else begin
       commit_ack_last <= commit_ack_sync;
       bist_ack_last   <= bist_ack_sync;
@@ -164,10 +168,12 @@ module dbf_ring
   logic [1:0] commit_settle;
   logic [1:0] bist_settle;
 
+  // The BIST settle count resets to 2 and stands in for the synchronizer's reset
+  // value, so BIST_BUSY still reads 1 until the acknowledge has been resampled.
   always_ff @(posedge ring_clk) begin
     if (!rst_n) begin
       commit_settle <= '0;
-      bist_settle   <= '0;
+      bist_settle   <= 2'd2;
     end else begin
       if (commit_ack_rise) begin
         commit_settle <= 2'd3;
@@ -222,7 +228,6 @@ module dbf_ring
   // always leaves REFUSED set.
   logic       refused;
   logic       geometry_error;
-  logic       bist_done;
   logic [7:0] bist_result_held;
 
   always_ff @(posedge ring_clk) begin

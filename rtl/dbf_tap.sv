@@ -3,13 +3,15 @@ module dbf_tap
   import dbf_pkg::*;
 (
   input  logic                            clk,
+  input  logic                            rst_n,
   input  logic                            scan_en,
+  input  logic                            table_clock,      // the range table's row-0 gated clock
   input  logic [5:0]                      stage_valid,      // valid at P0 to P5
   input  logic [DEPTH_W-1:0]              center_depth,     // P0
   input  logic [DEPTH_W-1:0]              depth,            // P0
   input  logic [WA_W-1:0]                 amp_weight,       // P0
   input  logic                            active,           // P0
-  input  logic [3:0]                      range_shift,
+  input  logic [3:0]                      shadow_range_shift,
   input  logic [TABLE_SIZE-1:0][WR_W-1:0] range_row,
   output logic [W_W-1:0]                  weight,           // P6
   output logic [WD_W-1:0]                 weighted_depth    // P6
@@ -47,6 +49,21 @@ module dbf_tap
       .test_enable (scan_en),
       .gated_clk   (stage_clock[stage])
     );
+  end
+
+  // RANGE SHIFT
+  // Each tap holds its own copy of the range shift. Every copy loads through the gate
+  // of the table's row 0, in the cycle that loads the table, and from reset the same
+  // way, so all copies are equal at all times; each select line then drives one tap's
+  // shifter only.
+  logic [3:0] range_shift;
+
+  always_ff @(posedge table_clock) begin
+    if (!rst_n) begin
+      range_shift <= DEFAULT_RANGE_SHIFT;
+    end else begin
+      range_shift <= shadow_range_shift;
+    end
   end
 
   // P1 DEPTH DIFFERENCE

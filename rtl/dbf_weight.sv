@@ -46,7 +46,6 @@ module dbf_weight
   // The table serves P1 to P2, so it loads as the first window of a frame enters P1.
   logic                                         table_load;
   logic [CLASSES-1:0]                           row_clock;
-  logic [3:0]                                   range_shift;
   logic [CLASSES-1:0][TABLE_SIZE-1:0][WR_W-1:0] range_table;
 
   assign table_load = (in_apply & in_valid) | apply_all;
@@ -75,14 +74,7 @@ module dbf_weight
     assign range_table[class_index] = row;
   end
 
-  // The shift shares the gate of row 0.
-  always_ff @(posedge row_clock[0]) begin
-    if (!rst_n) begin
-      range_shift <= DEFAULT_RANGE_SHIFT;
-    end else begin
-      range_shift <= shadow_range_shift;
-    end
-  end
+  // The range shift loads through the gate of row 0, into a copy in each tap.
 
   // TAPS
   for (genvar tap = 0; tap < TAPS; tap++) begin : g_tap
@@ -90,17 +82,19 @@ module dbf_weight
     localparam int CLASS_INDEX = position_class(POSITION);
 
     dbf_tap u_tap (
-      .clk            (clk),
-      .scan_en        (scan_en),
-      .stage_valid    ({valid[5:1], in_valid}),
-      .center_depth   (in_depth[CENTER]),
-      .depth          (in_depth[POSITION]),
-      .amp_weight     (in_wa[POSITION]),
-      .active         (in_active[POSITION]),
-      .range_shift    (range_shift),
-      .range_row      (range_table[CLASS_INDEX]),
-      .weight         (out_w[tap]),
-      .weighted_depth (out_wd[tap])
+      .clk                (clk),
+      .rst_n              (rst_n),
+      .scan_en            (scan_en),
+      .table_clock        (row_clock[0]),
+      .stage_valid        ({valid[5:1], in_valid}),
+      .center_depth       (in_depth[CENTER]),
+      .depth              (in_depth[POSITION]),
+      .amp_weight         (in_wa[POSITION]),
+      .active             (in_active[POSITION]),
+      .shadow_range_shift (shadow_range_shift),
+      .range_row          (range_table[CLASS_INDEX]),
+      .weight             (out_w[tap]),
+      .weighted_depth     (out_wd[tap])
     );
   end
 

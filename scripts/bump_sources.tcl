@@ -1,4 +1,4 @@
-set db_file [expr {[info exists ::env(SOURCES_DB)] ? $::env(SOURCES_DB) : "build/dbf/2_3_pdn.odb"}]
+set db_file [expr {[info exists ::env(SOURCES_DB)] ? $::env(SOURCES_DB) : "build/dbf_1200/2_3_pdn.odb"}]
 read_db $db_file
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

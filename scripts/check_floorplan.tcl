@@ -1,4 +1,4 @@
-set db_file [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "build/dbf/3_3_placed.odb"}]
+set db_file [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "build/dbf_1200/3_3_placed.odb"}]
 set config_file [expr {[info exists ::env(CHECK_CONFIG)] ? $::env(CHECK_CONFIG) : "flow/config.mk"}]
 set floorplan_file [expr {[info exists ::env(CHECK_FLOORPLAN)] ? $::env(CHECK_FLOORPLAN) : "flow/floorplan.tcl"}]
 set failures 0
@@ -279,13 +279,19 @@ for {set chain 0} {$chain < 8} {incr chain} {
   if {$last ne "" && [string match *stage1* [$last getName]]} { lappend broken "chain $chain ends on [$last getName]" }
   lappend lengths $length
 }
-# The scan plan leaves only the reset synchronizers' flops out of the chains.
+# The scan plan leaves only the reset synchronizers' flops and the spare flops
+# (flow/spares.tcl) out of the chains.
 set unchained 0
+set spare_flops 0
 set unlisted {}
 set enables {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set cell [$master getName]
+  if {[string match spare_* [$inst getName]]} {
+    if {[string match SDF* $cell]} { incr spare_flops }
+    continue
+  }
   if {[string match SDF* $cell] && ![dict exists $chained [$inst getName]]} { incr unchained }
   if {[$master isSequential] && ![$master isBlock] && ![string match ICG* $cell] && ![string match SDF* $cell]
       && ![regexp {u_(ring_)?reset_sync} [$inst getName]]} {
@@ -298,11 +304,53 @@ foreach inst [$block getInsts] {
 # Stitching cuts the clk chains to equal length. An ECO adds its flops to the chain
 # of the flop whose clock they share, so a routed layout may differ by up to three.
 set clk_lengths [lrange $lengths 0 6]
-result scan_chains [format "lengths %s, %d scan flops outside, %d other flops outside the scan plan %s, %s" $lengths $unchained \
+result scan_chains [format "lengths %s, %d scan flops outside, %d spare flops outside by plan, %d other flops outside the scan plan %s, %s" \
+  $lengths $unchained $spare_flops \
   [llength $unlisted] [lrange $unlisted 0 4] [expr {[llength $broken] ? [lrange $broken 0 4] : "all stitched"}]] \
   [expr {[llength $broken] == 0 && $unchained == 0 && [llength $unlisted] == 0 && [lsearch $lengths 0] < 0 \
          && [tcl::mathfunc::max {*}$clk_lengths] - [tcl::mathfunc::min {*}$clk_lengths] <= ($routed ? 3 : 1)}]
 result scan_enable [format "%d SE pins not on scan_en %s" [llength $enables] [lrange $enables 0 4]] [expr {[llength $enables] == 0}]
+
+# SPARE CELLS
+# The plan of flow/spares.tcl: groups of the kit's 16 cells, each tied low by its own
+# TIELO, every input on the tie net, the output open, dont_touch, placed and on the
+# supply nets.
+set spare_plan [exec cat flow/spares.tcl]
+regexp {set spare_kit \{([^\}]*)\}} $spare_plan -> spare_kit
+set spare_kinds [llength $spare_kit]
+set spare_cells 0
+set spare_groups {}
+set spare_wrong {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![regexp {^spare_(\d+)_(\d+|tie)} $name -> group index]} continue
+  set tie_net [$block findNet spare_${group}_low]
+  if {$index ne "tie"} {
+    incr spare_cells
+    dict incr spare_groups $group
+  }
+  if {![$inst isDoNotTouch]} { lappend spare_wrong "$name not dont_touch" }
+  if {[$inst getPlacementStatus] ni {PLACED LOCKED FIRM}} { lappend spare_wrong "$name not placed" }
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    set net [$iterm getNet]
+    switch -- [$mterm getSigType] {
+      POWER - GROUND {
+        set supply [expr {[$mterm getSigType] eq "POWER" ? "VDD" : "VSS"}]
+        if {$net eq "NULL" || [$net getName] ne $supply} { lappend spare_wrong "$name [$mterm getName] off $supply" }
+      }
+      default {
+        if {[$mterm getIoType] eq "INPUT" && ($net eq "NULL" || $net ne $tie_net)} { lappend spare_wrong "$name [$mterm getName] not tied" }
+        if {[$mterm getIoType] eq "OUTPUT" && $index ne "tie" && $net ne "NULL"} { lappend spare_wrong "$name [$mterm getName] not open" }
+        if {[$mterm getIoType] eq "OUTPUT" && $index eq "tie" && ($net eq "NULL" || $net ne $tie_net)} { lappend spare_wrong "$name not on its tie net" }
+      }
+    }
+  }
+}
+set short_groups [lmap {group count} $spare_groups { expr {$count == $spare_kinds ? [continue] : $group} }]
+result spares [format "%d spare cells in %d groups of %d, %d of them flops, %s" $spare_cells [dict size $spare_groups] $spare_kinds \
+  $spare_flops [expr {[llength $spare_wrong] || [llength $short_groups] ? "[lrange $spare_wrong 0 4] groups short: $short_groups" : "all tied, open, dont_touch and placed"}]] \
+  [expr {$spare_cells >= 200 && [llength $spare_wrong] == 0 && [llength $short_groups] == 0}]
 
 # ROUTING LAYERS
 set min_layer [setting $config_file {^\s*(?:export\s+)?MIN_ROUTING_LAYER\s*[?:]?=\s*(\S+)}]

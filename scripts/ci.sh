@@ -22,21 +22,17 @@ check() {
 check model python3 -m pytest -q tests/test_model.py
 
 # RTL, BENCH AND MUTANTS
-# Release 1.0 from the sources as they stand, and the ECO's patched copy of them.
-check function signoff run signoff/dbf.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/signoff/ci-function
-check eco1-sources make --no-print-directory eco1-src
-check eco1-function signoff run signoff/dbf_eco1.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/signoff/ci-eco1-function
-check eco1-bench-on-1.0 make --no-print-directory eco1-bench-fails
+check function signoff run signoff/dbf_1200.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/signoff/ci-function
 
 # FLOW THROUGH PLACEMENT AND REPAIR
 check flow make --no-print-directory placed THREADS="$threads"
 
 # CONSTRAINTS AND TAPS ON THE PLACED DATABASE
-check early signoff run signoff/dbf.toml --early build/dbf/3_3_placed.odb -j "$threads" --out build/signoff/ci-early
+check early signoff run signoff/dbf_1200.toml --early build/dbf_1200/3_3_placed.odb -j "$threads" --out build/signoff/ci-early
 
 # FLOORPLAN AND SCAN TARGETS
-check floorplan make --no-print-directory check-floorplan CHECK_DB=build/dbf/3_3_placed.odb
-check floorplan-bad-input make --no-print-directory check-floorplan-fails CHECK_DB=build/dbf/3_3_placed.odb
+check floorplan make --no-print-directory check-floorplan CHECK_DB=build/dbf_1200/3_3_placed.odb
+check floorplan-bad-input make --no-print-directory check-floorplan-fails CHECK_DB=build/dbf_1200/3_3_placed.odb
 
 for name in "${failures[@]}"; do
   echo "failed: $name"

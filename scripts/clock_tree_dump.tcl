@@ -1,4 +1,4 @@
-set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/dbf"}]
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/dbf_1200"}]
 set database [expr {[info exists ::env(CLOCK_DB)] ? $::env(CLOCK_DB) : "$build_dir/final.odb"}]
 set dump_file [expr {[info exists ::env(CLOCK_DUMP)] ? $::env(CLOCK_DUMP) : "[file dirname $database]/clock_tree.txt"}]
 read_db $database

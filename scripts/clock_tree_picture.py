@@ -7,7 +7,7 @@ import klayout.db as db
 
 from layout_picture import label, render
 
-source = sys.argv[1] if len(sys.argv) > 1 else "build/dbf/final.odb"
+source = sys.argv[1] if len(sys.argv) > 1 else "build/dbf_1200/final.odb"
 png = sys.argv[2] if len(sys.argv) > 2 else "runs/dbf_clock_tree.png"
 width = int(sys.argv[3]) if len(sys.argv) > 3 else 1200
 

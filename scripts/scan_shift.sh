@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
 set -euo pipefail
 
-netlist=${1:-build/dbf/final.v}
-chains=${2:-build/dbf/scan_chains.txt}
+netlist=${1:-build/dbf_1200/final.v}
+chains=${2:-build/dbf_1200/scan_chains.txt}
 sram_model=${SRAM_MODEL:-tb/fakeram_256x64.v}
 work=${OWN_WORK:-build/own}/scan_shift
 mkdir -p "$work"

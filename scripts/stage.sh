@@ -5,7 +5,7 @@ name=$1
 output=$2
 shift 2
 
-build=${BUILD_DIR:-build/dbf}
+build=${BUILD_DIR:-build/dbf_1200}
 stamp=$build/stamps/$name.sha256
 log=$build/logs/$name.log
 mkdir -p "$build/stamps" "$build/logs" "$build/reports"

@@ -1,0 +1,83 @@
+source flow/setup.tcl
+source flow/eco_changes.tcl
+
+# DRY METAL-ONLY ECO
+# One spare buffer goes into a ring-domain net on the final layout, between the net's
+# driver and one of its loads, and only the nets whose pins change are routed again.
+# The function stays as it was, so the result can be judged by the sign-off's frozen
+# check (base layers kept) and by its equivalence check against the same synthesis.
+read_design $build_dir/final.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set eco_dir $::env(SPARE_ECO_DIR)
+file mkdir $eco_dir/reports
+
+set ::clock_tree_built 1
+source constraints/func.sdc
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# SPARE AND NET
+# The buffer of the group at the ring's cells, and the nearest two-pin net that a ring
+# register drives into ring logic.
+set spare [$block findInst spare_02_03_BUFx2]
+lassign [$spare getLocation] spare_x spare_y
+set best ""
+set best_distance 0
+foreach inst [$block getInsts] {
+  if {![string match u_ring/* [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+  set output [$inst findITerm QN]
+  if {$output eq "NULL" || [set net [$output getNet]] eq "NULL"} continue
+  set loads [lsearch -all -inline -not -exact [$net getITerms] $output]
+  if {[llength $loads] != 1 || [llength [$net getBTerms]] > 0} continue
+  set load [lindex $loads 0]
+  if {![string match u_ring/* [[$load getInst] getName]] || [[$load getMTerm] getName] eq "SI"} continue
+  lassign [[$load getInst] getLocation] x y
+  set distance [expr {abs($x - $spare_x) + abs($y - $spare_y)}]
+  if {$best eq "" || $distance < $best_distance} {
+    set best [list $net $load]
+    set best_distance $distance
+  }
+}
+lassign $best net load
+puts [format "spare eco: %s into %s ahead of %s, %.1f um from the spare" [$spare getName] [$net getName] \
+  [[$load getInst] getName]/[[$load getMTerm] getName] [expr {double($best_distance) / $dbu}]]
+
+set cells [eco_cells $block]
+set nets [eco_nets $block]
+
+# RECONNECT
+global_route -start_incremental
+set tie [[$spare findITerm A] getNet]
+[$spare findITerm A] disconnect
+[$spare findITerm A] connect $net
+set branch [odb::dbNet_create $block spare_eco_net]
+$load disconnect
+$load connect $branch
+[$spare findITerm Y] connect $branch
+$spare setDoNotTouch 0
+
+set changed_cells [eco_changed_cells $block $cells]
+set changed_nets [eco_changed_nets $block $nets]
+foreach changed $changed_nets {
+  if {[$changed getWire] ne "NULL"} {
+    odb::dbWire_destroy [$changed getWire]
+  }
+}
+puts "spare eco: [llength $changed_cells] cells changed, nets routed again: [lmap changed $changed_nets { $changed getName }]"
+global_route -end_incremental
+
+# ROUTE
+set drc_report $eco_dir/reports/spare_eco_drc.rpt
+file delete $drc_report
+detailed_route -output_drc $drc_report -verbose 1
+if {![design_is_routed -verbose]} {
+  error "spare eco: unrouted nets left"
+}
+set markers [router_markers $drc_report]
+puts "spare eco: $markers router DRC markers"
+if {$markers > 0} {
+  error "spare eco: $markers router DRC markers left"
+}
+
+write_db $eco_dir/final.odb
+write_verilog $eco_dir/final.v
