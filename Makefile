@@ -466,7 +466,7 @@ $(BUILD)/clock_tree.txt: $(BUILD)/final.odb scripts/clock_tree_dump.tcl
 pictures: $(BUILD)/final.gds $(BUILD)/final.def $(BUILD)/clock_tree.txt
 	mkdir -p $(PICTURES_DIR)
 	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/final.gds $(PICTURES_DIR)/dbf_layout.png 1200
-	$(PYTHON_EXE) scripts/layout_picture.py --overview $(BUILD)/final.def $(PICTURES_DIR)/dbf_overview.png 800
+	$(PYTHON_EXE) scripts/layout_picture.py --overview $(BUILD)/final.def $(PICTURES_DIR)/dbf_overview.png 800 'spare_*'
 	$(PYTHON_EXE) scripts/clock_tree_picture.py $(BUILD)/clock_tree.txt $(PICTURES_DIR)/dbf_clock_tree.png 1200
 
 # RELEASES

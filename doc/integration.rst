@@ -8,7 +8,7 @@ Every figure that comes from layout or simulation is collected in the table unde
 Hand-off views
 --------------
 
-``make handoff`` builds the views from the 1.0 layout and its sign-off run and writes them to ``build/dbf/handoff/``, and ``make eco1-handoff`` does the same for the ECO'd layout of release 1.1 in ``build/dbf_eco1/handoff/``. The small text views of release 1.1 are committed under ``views/``, and those of the 1.0 layout, rebuilt with the corrections of release 1.1, under ``views/1.0/``. The sign-off ``rebuilt`` check compares each committed view with the one just built and allows Liberty figures to differ by 1% or 0.5 ps. Only the views that the ``[[rebuilt]]`` entries of the sign-off configuration name are held equal, so a committed view that is missing there can go stale.
+``make handoff`` builds the views of release 2.0 from its layout and its sign-off run and writes them to ``build/dbf_1200/handoff/``. The small text views are committed under ``views/``, and the sign-off ``rebuilt`` check compares each committed view with the one just built and allows Liberty figures to differ by 1% or 0.5 ps. Only the views that the ``[[rebuilt]]`` entries of the sign-off configuration name are held equal, so a committed view that is missing there can go stale. The views of releases 1.0 and 1.1 stay at their release commits, c7ee233 (``views/``, release 1.0) and c873aba (``views/`` for 1.1 and ``views/1.0/`` for the 1.0 layout with the corrections of 1.1), and ``make release-1.0`` and ``make release-1.1`` rebuild them.
 
 .. list-table::
    :header-rows: 1
@@ -33,7 +33,7 @@ Hand-off views
    * - Power
      - The switching activity of the virus workload (bench ``test=workload``) with the static IR drop report of each rail.
 
-Paths through the SRAMs rest on the memory's typical Liberty view, derated by 10% at every corner, so the SS and FF views are estimates for those paths. The same holds for every power and IR figure below, because the SRAM view has no power of its own and each SRAM is counted at 2.5 mW.
+Paths through the SRAMs rest on the memory's typical Liberty view, derated by 10% at every corner, so the SS and FF views are estimates for those paths. Every power and IR figure below is a conservative estimate. The memory's Liberty view carries 1.345 pJ on each clock edge and 128.9 uW of leakage, which the sign-off power check counts (3.36 mW an SRAM at 1.2 GHz), and the requirement's 2.5 mW an SRAM comes on top, so each SRAM counts 5.86 mW. The notes of releases 1.0 and 1.1 said that the SRAM view has no power of its own; it has, and their figures counted both parts too (5.66 mW an SRAM at 1.125 GHz, 45.3 of 74.3 mW).
 
 Outline and pins
 ----------------
@@ -72,7 +72,7 @@ Sign-off computes static drop with ideal sources every 4 um along the M9 straps 
 Clocks and resets
 -----------------
 
-``clk`` runs at 889 ps (1.125 GHz) and ``ring_clk`` at 10 ns (100 MHz). The two clocks have no phase relation. Each root is a pin (clk on the west edge, ring_clk on the north edge) and feeds the block's own tree, so the chip delivers each clock to its pin only. The views carry 27 ps of setup and 8 ps of hold uncertainty on both clocks. The insertion delay from each pin to the registers is in the Figures table.
+``clk`` runs at 833 ps (1.2 GHz) on the speed grade of release 2.0, and at 889 ps (1.125 GHz) on the part that takes the 1.x SDC on the same layout. ``ring_clk`` runs at 10 ns (100 MHz). The two clocks have no phase relation. Each root is a pin (clk on the west edge, ring_clk on the north edge) and feeds the block's own tree, so the chip delivers each clock to its pin only. The views carry 27 ps of setup and 8 ps of hold uncertainty on both clocks. The insertion delay from each pin to the registers is in the Figures table.
 
 Both resets are asynchronous and active low. Each domain has its own synchronizer in ``dbf_reset_sync``, so the chip needs none.
 
@@ -80,7 +80,7 @@ Both resets are asynchronous and active low. Each domain has its own synchronize
 - rst_n closes s_axis_tready and m_axis_tvalid from the first clk edge that sees it low. A frame in flight is cut off, so the registration block can receive a partial frame before the reset.
 - After the first clk edge R that samples rst_n high, s_axis_tready rises at edge R+2 and the first transfer is taken at edge R+3.
 - After the first ring_clk edge R that samples ring_rst_n high, the node answers packets from edge R+2. STATUS shows BUSY and BIST_BUSY for its first two answers.
-- The reset wires are timed by a maximum delay of 889 ps from the pin, with no removal check.
+- The reset wires are timed by a maximum delay of one clk period (833 ps) from the pin, with no removal check.
 - In scan shift, test_mode holds both synchronized resets inactive.
 
 Port timing
@@ -88,21 +88,23 @@ Port timing
 
 Budgets count from the mean clock arrival at the block's registers, as the views state. The outside figure is the time the chip may spend before an input reaches the pin or after an output leaves it, within one cycle of the port's clock. Every minimum is 0 ps.
 
-===========================================  ==========  ========  ======================================
-Ports                                        Clock       Outside   Note
-===========================================  ==========  ========  ======================================
-s_axis_tvalid, s_axis_tuser, s_axis_tlast,   clk         360 ps    adjacent time-of-flight engine
+===========================================  ==========  ==========  ======================================
+Ports                                        Clock       Outside     Note
+===========================================  ==========  ==========  ======================================
+s_axis_tvalid, s_axis_tuser, s_axis_tlast,   clk         337.365 ps  adjacent time-of-flight engine
 s_axis_tdata
-s_axis_tready                                clk         360 ps    same engine
-m_axis_*                                     clk         440 ps    farther registration block
+s_axis_tready                                clk         337.365 ps  same engine
+m_axis_*                                     clk         412.335 ps  farther registration block
 ring_in_*, ring_out_*                        ring_clk    5,000 ps
-scan_en, test_mode, scan_in[0] to [6]        clk         360 ps    func mode
-scan_out[0] to [6]                           clk         440 ps    func mode
-scan_in[7]                                   ring_clk    360 ps    func mode
-scan_out[7]                                  ring_clk    440 ps    func mode
-every port, shift mode                       clk or      5,000 ps  both clocks at 10 ns
+scan_en, test_mode, scan_in[0] to [6]        clk         337.365 ps  func mode
+scan_out[0] to [6]                           clk         412.335 ps  func mode
+scan_in[7]                                   ring_clk    4,050 ps    func mode
+scan_out[7]                                  ring_clk    4,950 ps    func mode
+every port, shift mode                       clk or      5,000 ps    both clocks at 10 ns
                                              ring_clk
-===========================================  ==========  ========  ======================================
+===========================================  ==========  ==========  ======================================
+
+The clk budgets are 40.5% (inputs and s_axis_tready) and 49.5% (other outputs) of the period of the clock that the port is timed against, the shares that 360 and 440 ps were of 889 ps. The 1.125 GHz part keeps the 1.x budgets of 360 and 440 ps on clk and on the two ring-clocked scan ports, which the 833 ps sign-off covers, since each of them leaves the block at least as much time.
 
 Every input is timed with a BUFx2_ASAP7_75t_R driver and every output with a 10 fF load. The slack left inside the block at each budget is in the Figures table.
 
@@ -152,6 +154,7 @@ Every flip-flop except the reset synchronizer stages is a scan cell (SDFHx1), an
 - Every clock gate has scan_en as its test enable, so all gated clocks run during shift.
 - The scan cells have only an inverted output. Each stage inverts, so scan_out[k] shows the bit shifted in, inverted once more when the chain has an odd number of cells.
 - The stitch stage writes the order of every chain, with the inversion at each cell, to ``scan_chains.txt`` beside the netlist in the build directory.
+- The 15 spare scan flops (``spare_*_SDFHx1``) are in no chain. Their inputs, clock included, are tied low.
 - Functional mode needs test_mode and scan_en low. Capture with scan_en low and test_mode high is not a mode of the views, which time shift at 10 ns and functional operation with test_mode low.
 
 Restrictions

@@ -11,7 +11,7 @@ Ports
 ==============  ===  =====  ======================================  ==================================================================
 Port            Dir  Width  Clock                                   Function
 ==============  ===  =====  ======================================  ==================================================================
-clk             in   1      main clock, 889 ps
+clk             in   1      main clock, 833 ps                      889 ps on the 1.125 GHz part
 rst_n           in   1      async                                   main reset, active low
 s_axis_tvalid   in   1      clk                                     pixel valid
 s_axis_tready   out  1      clk                                     pixel ready, registered

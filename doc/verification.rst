@@ -52,16 +52,17 @@ Sign-off is the ``signoff`` command. These project scripts cover what it does no
 Mutants
 -------
 
-The sign-off mutant check passes: 47 of 53 drawn mutants are caught, 3 are proved equivalent and 3 survive. Each survivor was examined with a directed test:
+The sign-off mutant check passes on release 2.0 at 833 ps: 29 of 30 drawn mutants over all modules are caught (1 more proved equivalent), and 18 of 20 in control logic (3 more proved equivalent). The three survivors are those of releases 1.0 and 1.1, in logic that release 2.0 does not change, and each was examined with a directed test:
 
 - A clock gate of the BIST result register driven by the inverted clock. The register then loads the same data half a cycle earlier, and the ring domain reads it only two synchronizer stages after the acknowledge, so no port can show it.
 - An extra SRAM access after the last March element (a read of word 0, a write of the 0 already there, a read of word 1). Nothing compares it and the stream resumes at the same cycle.
 - The line buffer's prefetch pop condition inverted. SRAM pin traces and outputs stayed identical over widths 18, 530 and 1,022, bubble periods 2, 3, 5 and 7 in every word position, back-to-back and late frames, error frames and BIST. No traffic tried lets the changed register reach a pin.
 
+A second draw (``--seed 2``) on release 2.0 also passes and leaves three survivors, none in the logic that release 2.0 changed (the input FIFO, the range shift copies, the amplitude lookups and the prefetch data select): an SRAM enable stuck at 1 in bank 6 (an extra read of a bank that nothing reads from), the BIST start stuck on in the SRAM enable (an extra access, as in the second survivor above), and the reset of the commit synchronizer's second stage held inactive. The first two were examined as the survivors above. For the third, the bench has no step that resets clk while that stage holds a 1 after PENDING has fallen, and no directed test has been written for it yet: it is listed as open.
+
 Known weaknesses
 ----------------
 
-- Release 1.0 decides two reset-against-BIST cases otherwise than the specification: a ring reset released less than about two ring cycles before the BIST acknowledge rises, or held over it, loses the result, and a clk reset shortly after the acknowledge rises starts a second run. The 1.0 layout keeps them. Release 1.1 repairs both by the functional ECO eco1, and the steps above show the difference.
-- The release 1.1 steps cannot tell the 32-cycle hold of the START synchronizer from one of 24 cycles. With a hold of 8 or 16 cycles they fail.
-- The mutant check of dbf_eco1 passes at its default draw with the three survivors above. A second draw (``--seed 2``) also passes, and one of its survivors lies in the ECO's logic: the reset of the new BIST_DONE synchronizer held inactive. The synchronizer only lowers the acknowledge, which is already low for at least 2,560 cycles after any reset, so its value in the two cycles after a reset never reaches a port, and no test is planned.
-- Release 1.0 meets the Liberty slew limit of 320 ps but not the data slew of 200 ps that the specification sets (Data slew). ``make slew-report`` finds 73 signal nets over 200 ps at SS and 44 at FF. The worst is u_weight/g_tap[11].u_tap/net1661 at 293.4 ps (FF), where one BUFx10 placement buffer drives 65 pins and 69.2 fF over 36 um with an edge of only 14 ps at its own output, so the slow edge comes from the wire. Branches of the scan enable tree (BUFx24 and BUFx16f on 50 to 76 scan enable pins each) make up 28 of the nets at SS and 30 at FF, and buffers with 11 to 91 loads, mostly in u_linebuf and u_weight, another 17 and 14. The other 28 nets at SS, up to 230 ps, are x1 and x2 cells (half of them SDFHx1 outputs) driving 13 to 27 fF. A repair_design against 200 ps at global route in both modes would split the large loads and resize the weak drivers. It has not been run, because it rebuilds the layout from global route, and release 1.1 keeps the 1.0 layout. eco1 holds the nets that its own cells drive to 200 ps.
+- The steps of release 1.1 cannot tell the 32-cycle hold of the START synchronizer from one of 24 cycles. With a hold of 8 or 16 cycles they fail.
+- One survivor of a second mutant draw of release 1.1 lies in eco1's logic: the reset of the BIST_DONE synchronizer held inactive. The synchronizer only lowers the acknowledge, which is already low for at least 2,560 cycles after any reset, so its value in the two cycles after a reset never reaches a port, and no test is planned.
+- The 1.0 layout, and with it release 1.1, meets the Liberty slew limit of 320 ps but not the data slew of 200 ps that the specification sets for 889 ps: 73 signal nets at SS and 44 at FF are over it. Release 2.0 sets the limit, 187 ps, in its SDCs, and sign-off judges every net of it against that.

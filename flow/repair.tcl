@@ -5,6 +5,13 @@ source constraints/func.sdc
 # SPARE CELLS
 source flow/spares.tcl
 
+# TIE CELLS
+# One TIELO fed the 64 constant write-data pins of all eight SRAMs, and its wire broke
+# the data slew of 187 ps at the far banks after routing (run 18). Every constant pin
+# gets a tie cell of its own next to it. The spares' ties are another cell and stay.
+repair_tie_fanout -separation 0.5 [lindex [get_lib_pins */TIELOx1_ASAP7_75t_L/L] 0]
+repair_tie_fanout -separation 0.5 [lindex [get_lib_pins */TIEHIx1_ASAP7_75t_L/H] 0]
+
 # WIRE MODEL
 set_wire_rc -signal -layers {M3 M4}
 estimate_parasitics -placement

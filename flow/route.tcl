@@ -43,6 +43,16 @@ if {$::env(ROUTE_STEP) eq "global"} {
   detailed_placement
   global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_grt_congestion_shift.rpt
 
+  # SETUP AGAIN
+  # The hold and shift-mode repairs above took setup from +15.2 to +3.1 ps at 833 ps
+  # (run 18), so func setup is repaired once more to the same margin.
+  source constraints/func.sdc
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin 15 -repair_tns 100
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_grt_congestion_setup.rpt
+
   check_placement -verbose
   global_connect
   write_db $build_dir/5_1_grt.odb

@@ -47,6 +47,10 @@ Run  Date        Commit   Stage reached       WNS    TNS  Hold  Overflow  DRC  A
 16   2026-12-26  2f4e57f  sign-off (whole)    +17.0  0    +5.6  0         0    6,738     eco1 with corner keep-outs: SIGNOFF PASS, 30 checks, recorded; arcs within 0.89 ps
 17   2026-12-26  2f4e57f  sign-off (whole)    +17.0  0    +5.6  0         0    6,738     clean checkout, env -i, make -j2 signoff, both layouts: SIGNOFF PASS dbf 29, dbf_eco1 30; own checks pass
 17r  2026-12-26  2f4e57f  sign-off (release)  +17.0  0    +5.6  0         0    6,738     signoff dbf_eco1 --release on run 17's layout: SIGNOFF PASS, 31 checks (lock compared); release 1.1
+18a  2026-12-26  -        placed (3_3)        +12.9  0    +9.4  -         -    6,397     dbf_1200 at 833 ps, never committed: FIFO head and tail, range shift copies, 240 spares; take to amplitude lookup worst
+18b  2026-12-26  -        placed (3_3)        +11.3  0    +8.2  -         -    6,381     never committed: both amplitude tables looked up; BIST stop to prefetch data select worst
+18c  2026-12-26  6766e76  placed (3_3)        +47.4  0    +7.0  -         -    6,408     prefetch data selected by write match: +62.7 register to register; 53.1% over the L; SLVT 24.4%
+18t  2026-12-26  6766e76  clock tree (4_cts)  +30.2  0    +6.3  -         -    6,722     after the tree, 808 hold buffers; RTL frozen again here
 ===  ==========  =======  ==================  =====  ===  ====  ========  ===  ========  =========================================================================================
 
 Records: 01_trial_placement.rst, 02_ir_floorplan.rst, 03_clock_tree.rst, 04_route.rst, 05_signoff_first_final.rst, 06_signoff_full.rst, 07_eco_first.rst, 08_freeze_route.rst, 09_grid_m6.rst, 10_eco_clock_slew.rst, 11_clock_tree_plan.rst, 12_signoff_pass.rst, 13_deterministic_rebuild.rst, 15_release.rst, 16_eco1.rst, 17_release_1_1.rst. The choice of TAPS is in trial_synthesis.rst. dbf_layout.png (all routing), dbf_overview.png (outline, SRAMs, cell area and pin groups) and dbf_clock_tree.png show the layout of run 14; records of earlier runs that embed dbf_layout.png now show run 14 too.
