@@ -133,7 +133,7 @@ SIGNOFF_JOBS ?= $(THREADS)
 
 signoff: handoff
 	@status=0; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory own-checks CHECK_DB=$(BUILD)/final.odb || status=1; \
 	signoff run signoff/dbf_1200.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory handoff-power || status=1; \
 	exit $$status

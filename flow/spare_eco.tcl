@@ -17,21 +17,21 @@ source constraints/func.sdc
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # SPARE AND NET
-# The buffer of the group at the ring's cells, and the nearest two-pin net that a ring
-# register drives into ring logic.
+# The buffer of the group at the ring's cells, and the nearest two-pin net from a ring
+# gate to the D pin of a ring register that is no synchronizer stage.
 set spare [$block findInst spare_02_03_BUFx2]
 lassign [$spare getLocation] spare_x spare_y
 set best ""
 set best_distance 0
 foreach inst [$block getInsts] {
-  if {![string match u_ring/* [$inst getName]] || ![[$inst getMaster] isSequential]} continue
-  set output [$inst findITerm QN]
-  if {$output eq "NULL" || [set net [$output getNet]] eq "NULL"} continue
-  set loads [lsearch -all -inline -not -exact [$net getITerms] $output]
-  if {[llength $loads] != 1 || [llength [$net getBTerms]] > 0} continue
-  set load [lindex $loads 0]
-  if {![string match u_ring/* [[$load getInst] getName]] || [[$load getMTerm] getName] eq "SI"} continue
-  lassign [[$load getInst] getLocation] x y
+  if {![string match u_ring/* [$inst getName]] || [string match *sync* [$inst getName]]} continue
+  if {![[$inst getMaster] isSequential]} continue
+  set load [$inst findITerm D]
+  if {$load eq "NULL" || [set net [$load getNet]] eq "NULL"} continue
+  if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]] > 0} continue
+  set driver [lsearch -all -inline -not -exact [$net getITerms] $load]
+  if {![string match u_ring/* [[$driver getInst] getName]] || [[[$driver getInst] getMaster] isSequential]} continue
+  lassign [$inst getLocation] x y
   set distance [expr {abs($x - $spare_x) + abs($y - $spare_y)}]
   if {$best eq "" || $distance < $best_distance} {
     set best [list $net $load]
@@ -45,16 +45,41 @@ puts [format "spare eco: %s into %s ahead of %s, %.1f um from the spare" [$spare
 set cells [eco_cells $block]
 set nets [eco_nets $block]
 
+# Every wire's shapes before the ECO, to tell afterwards which nets and layers changed.
+proc wire_shapes {net} {
+  set shapes {}
+  if {[$net getWire] eq "NULL"} { return $shapes }
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  set paths [odb::dbWirePathItr]
+  $paths begin [$net getWire]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $shape]} {
+      set box [$shape cget -shape]
+      lappend shapes [list [[$shape cget -layer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return [lsort -unique $shapes]
+}
+
+set wires_before {}
+foreach each [$block getNets] {
+  if {[$each getSigType] in {POWER GROUND}} continue
+  dict set wires_before [$each getName] [wire_shapes $each]
+}
+
 # RECONNECT
 global_route -start_incremental
 set tie [[$spare findITerm A] getNet]
+$spare setDoNotTouch 0
+$tie setDoNotTouch 0
 [$spare findITerm A] disconnect
+$tie setDoNotTouch 1
 [$spare findITerm A] connect $net
 set branch [odb::dbNet_create $block spare_eco_net]
 $load disconnect
 $load connect $branch
 [$spare findITerm Y] connect $branch
-$spare setDoNotTouch 0
 
 set changed_cells [eco_changed_cells $block $cells]
 set changed_nets [eco_changed_nets $block $nets]
@@ -78,6 +103,24 @@ puts "spare eco: $markers router DRC markers"
 if {$markers > 0} {
   error "spare eco: $markers router DRC markers left"
 }
+
+# CHANGED WIRES
+set rewired 0
+set layers {}
+foreach each [$block getNets] {
+  if {[$each getSigType] in {POWER GROUND}} continue
+  set name [$each getName]
+  set after [wire_shapes $each]
+  set before [expr {[dict exists $wires_before $name] ? [dict get $wires_before $name] : {}}]
+  if {$after eq $before} continue
+  incr rewired
+  foreach shape [concat $before $after] {
+    if {($shape in $before) != ($shape in $after)} {
+      dict set layers [lindex $shape 0] 1
+    }
+  }
+}
+puts "spare eco: $rewired nets with changed wires, on layers [lsort [dict keys $layers]]"
 
 write_db $eco_dir/final.odb
 write_verilog $eco_dir/final.v

@@ -210,9 +210,6 @@ module dbf
   logic [TAPS-1:0][W_W-1:0]  tap_weight;
   logic [TAPS-1:0][WD_W-1:0] tap_weighted_depth;
   logic                      mass_valid;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic                      mass_apply;      // the edge unit takes the marker one stage earlier
-  /* verilator lint_on UNUSEDSIGNAL */
   logic                      apply_p8;
   logic [MASS_W-1:0]         mass;
   logic [SUM_W-1:0]          sum;
@@ -249,7 +246,6 @@ module dbf
     .in_w         (tap_weight),
     .in_wd        (tap_weighted_depth),
     .out_valid    (mass_valid),
-    .out_apply    (mass_apply),
     .out_apply_p8 (apply_p8),
     .out_mass     (mass),
     .out_sum      (sum)

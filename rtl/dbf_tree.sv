@@ -11,7 +11,6 @@ module dbf_tree
   input  logic [TAPS-1:0][W_W-1:0]   in_w,
   input  logic [TAPS-1:0][WD_W-1:0]  in_wd,
   output logic                       out_valid,     // P9
-  output logic                       out_apply,     // P9
   output logic                       out_apply_p8,
   output logic [MASS_W-1:0]          out_mass,      // P9
   output logic [SUM_W-1:0]           out_sum        // P9
@@ -48,8 +47,9 @@ module dbf_tree
   localparam int LEVELS        = FIRST_LEVELS + SECOND_LEVELS;
 
   // STAGE VALID AND APPLY
+  // The edge unit takes the marker at P8, so apply stops there.
   logic [9:7] valid;
-  logic [9:7] apply;
+  logic [8:7] apply;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -57,12 +57,11 @@ module dbf_tree
       apply <= '0;
     end else begin
       valid <= {valid[8:7], in_valid};
-      apply <= {apply[8:7], in_apply};
+      apply <= {apply[7], in_apply};
     end
   end
 
   assign out_valid    = valid[9];
-  assign out_apply    = apply[9];
   assign out_apply_p8 = apply[8];
 
   // TREES

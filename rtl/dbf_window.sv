@@ -118,6 +118,8 @@ module dbf_window
   // Every later shift pays one, and a cycle without a line shift pays by a fill.
   logic [1:0] owed;
   logic [4:0] owed_row_ok;
+  logic [1:0] owed_bottom_ok;  // rows 3 and 4
+  logic [1:0] owed_top_ok;     // rows 0 and 1
   logic       paying;
   logic       shift;
   logic       valid_next;
@@ -126,8 +128,9 @@ module dbf_window
   logic [4:0] row_ok_next;
   logic [4:0] col_ok_next;     // bit j for window column j
 
-  assign paying = owed != 2'd0;
-  assign shift  = line_shift | paying;
+  assign paying      = owed != 2'd0;
+  assign shift       = line_shift | paying;
+  assign owed_row_ok = {owed_bottom_ok, 1'b1, owed_top_ok};
 
   always_comb begin
     if (paying) begin
@@ -155,9 +158,11 @@ module dbf_window
     end
   end
 
+  // The centre row is valid in every owed output, so only the other four rows are held.
   always_ff @(posedge clk) begin
     if (line_shift && shift_col_last) begin
-      owed_row_ok <= line_row_ok;
+      owed_bottom_ok <= line_row_ok[4:3];
+      owed_top_ok    <= line_row_ok[1:0];
     end
   end
 

@@ -39,7 +39,10 @@ aliases = defaultdict(list)
 for target, source in ASSIGN.findall(text):
     aliases[name(source)].append(name(target))
 
-scan_flops = {instance for instance, cell in cells.items() if cell.startswith("SDFH")}
+# The spare flops of flow/spares.tcl are in no chain by plan.
+SPARE = re.compile(r"^spare_\d+_\d+_")
+spare_flops = {instance for instance, cell in cells.items() if cell.startswith("SDFH") and SPARE.match(instance)}
+scan_flops = {instance for instance, cell in cells.items() if cell.startswith("SDFH")} - spare_flops
 if not scan_flops:
     fail(f"no scan flops in {netlist_file}")
 
@@ -119,4 +122,4 @@ with open(lengths_file, "w") as lengths:
         order, parity = traced[chain]
         lengths.write(f"+length{chain}={len(order)} +inverted{chain}={parity}\n")
         print(f"chain {chain}: {len(order)} flops, scan_out inverted {parity}")
-print(f"trace chains: {len(chained)} of {len(scan_flops)} scan flops in {CHAINS} chains, all as listed in {chain_file}")
+print(f"trace chains: {len(chained)} of {len(scan_flops)} scan flops in {CHAINS} chains, all as listed in {chain_file}; {len(spare_flops)} spare flops in none by plan")
