@@ -1,6 +1,47 @@
 Release notes
 =============
 
+Release 2.0
+-----------
+
+Release 2.0 of Dragonet-DBF is a new layout of the 1.1 function for the 1.2 GHz speed grade (clk at 833 ps, configuration dbf_1200), not yet signed off. It has the outline, the pins and the pin order of 1.1, so one layout serves both the 1.125 GHz part, with the 1.x SDC, and the faster bin. The ports see exactly what they see on 1.1, cycle for cycle, which the locked bench of 1.1 holds at 833 ps.
+
+Timing at 833 ps
+~~~~~~~~~~~~~~~~
+
+At 833 ps the 1.x layout's register-to-register slack is its slack at 889 ps less 56 ps, so the head select of the input FIFO (-37.4 ps) and the range shift (-28.0 ps) missed. Four RTL changes, each with its report line in the specification (RTL freeze), keep every port cycle:
+
+- the input FIFO holds a head and a tail register, so the head decision reads flops;
+- each tap has its own copy of the range shift, loaded in the cycle that loads the table;
+- both amplitude tables are looked up at once, and the take from the commit synchronizer picks the result, so the commit is taken in the same cycle as before;
+- the line buffer's prefetch entries select their data by the write match, and the late pop only closes the clock gate.
+
+Placed setup at SS reached +47.4 ps and +30.2 ps after the tree before the RTL was frozen again (runs 18a to 18t). The flow repairs setup at placement to a 20 ps margin, and again at global route after the hold and shift repairs. Each constant pin has a tie cell of its own, because one tie cell on the 64 constant SRAM write-data pins broke the data slew.
+
+Constraints
+~~~~~~~~~~~
+
+- clk at 833 ps; outside budgets at 40.5% (inputs, s_axis_tready) and 49.5% (other outputs) of each port's own clock: 337.365 and 412.335 ps on clk, 4,050 and 4,950 ps on scan_in[7] and scan_out[7] in func mode.
+- set_max_delay of 833 ps on the resets and the crossings in both modes.
+- Data slew of 187 ps on every net by set_max_transition, repaired by the flow and judged by sign-off at every corner and mode. The 1.x layouts left 73 nets above 200 ps at SS and 44 at FF; release 2.0 has none above 187 ps.
+
+Spare cells
+~~~~~~~~~~~
+
+The base carries 240 spare cells for metal-only ECOs in 15 groups of 16: three INVx1, two each of BUFx2 and AND2x2, one each of NAND2x1, NOR2x1, AO21x1, OA21x2, AOI21x1, AND3x1, OR2x2 and OA211x2, and one SDFHx1 scan flop, the kinds that eco1 needed. Each group's inputs are tied low by its own TIELO and its outputs are open. Six groups sit at the control, ring and input-stage logic and nine evenly over the cells (doc/spec.rst, Spare cells). They take 24.5 um2 with their ties. A dry metal-only ECO (``make spare-eco``, run 18s) connects one spare buffer into a ring net, routes only the changed nets and passes sign-off's frozen check with the base layers kept, and its equivalence check.
+
+Verdicts
+~~~~~~~~
+
+Run 18, the sign-off of the first complete layout at 833 ps (commit a9d14e6), passed 28 of 29 checks and failed rtl on two registers that the RTL no longer has (commit 2f84d50). Run 20, the build of that RTL from a clean checkout, ended its second ECO round 6.3 ps short of setup at SS. The ECO rounds now repair to a 15 ps margin (commit c692fd0). Releases 1.0 and 1.1 rebuilt from their release commits pass as they did (run 19).
+
+What stays open
+~~~~~~~~~~~~~~~
+
+- Sign-off of release 2.0 is open until run 20 completes with the 15 ps ECO margin.
+- The latency of the last two rows of a frame, the three mutant survivors of 1.x and the SRAM estimates stand as in release 1.1.
+- Power and IR drop are conservative estimates: each SRAM counts its Liberty power and the requirement's 2.5 mW.
+
 Release 1.1
 -----------
 

@@ -1,7 +1,7 @@
 Dragonet-DBF specification
 ==========================
 
-Dragonet-DBF is the joint bilateral depth filter of the headset SoC. It filters every depth pixel from the time-of-flight engine over a 5x5 window, weighting each neighbour by its depth difference to the centre, by its distance class and by its own amplitude. Pixels whose window spans a depth step larger than a threshold are replaced by the normalized weighted depth, and the rest pass through. The block runs at 1.125 GHz (889 ps) in ASAP7, one pixel per cycle, with four lines kept in eight 256x64 single-port SRAMs. Ports, packets and registers are in the Dragonet-DBF interface note.
+Dragonet-DBF is the joint bilateral depth filter of the headset SoC. It filters every depth pixel from the time-of-flight engine over a 5x5 window, weighting each neighbour by its depth difference to the centre, by its distance class and by its own amplitude. Pixels whose window spans a depth step larger than a threshold are replaced by the normalized weighted depth, and the rest pass through. The block runs at 1.2 GHz (833 ps) in ASAP7 from release 2.0, and the same layout serves the 1.125 GHz (889 ps) part, one pixel per cycle, with four lines kept in eight 256x64 single-port SRAMs. Ports, packets and registers are in the Dragonet-DBF interface note.
 
 It is built as one flat block, top module ``dbf``, with one parameter, ``TAPS``, the number of window taps (13, 21 or 25). TAPS is fixed at trial synthesis, and every figure below names the value it assumes.
 
@@ -277,7 +277,7 @@ RTL freeze
 
 The RTL is frozen at TAPS = 13, with the content it has had since commit 1983289. The first full pass through layout and sign-off (runs 04 to 07) called for no RTL change: its misses were hold, clock slew and data slew, which the clock tree, routing and ECO stages repair. From the freeze on, an RTL change needs a reason from a report, a review or a failing test, and the commit that makes it names that reason. The outline below follows from the frozen RTL.
 
-One change has been made since. The divider carried bit 0 of the divisor twice, in ``divisor_q`` and in ``divisor_times_three_q`` (3M and M share bit 0). Synthesis merged the two registers, and the sign-off ``rtl`` item then left the divider's pipeline unpaired and reported 75 registers as differing on the layouts of runs 08 to 10. The divider now keeps 3M from bit 1 up and takes bit 0 from the divisor register. The function is unchanged, the design loses six flip-flops, and the ``rtl`` item passes on the new netlist.
+Release 1.0 made one change after the freeze. The divider carried bit 0 of the divisor twice, in ``divisor_q`` and in ``divisor_times_three_q`` (3M and M share bit 0). Synthesis merged the two registers, and the sign-off ``rtl`` item then left the divider's pipeline unpaired and reported 75 registers as differing on the layouts of runs 08 to 10. The divider now keeps 3M from bit 1 up and takes bit 0 from the divisor register. The function is unchanged, the design loses six flip-flops, and the ``rtl`` item passes on the new netlist.
 
 Release 1.1 changes the BIST handshake by the functional ECO eco1, made on the signed-off 1.0 layout (``eco/``). Its reason is a failing test. Steps that move the ring reset release and the clk reset across the acknowledge, a quarter ring cycle or less apart from three ring cycles before it to three after, at two phases of ring_clk against clk, fail on the 1.0 RTL (run 16):
 
@@ -293,7 +293,9 @@ Release 2.0 is a new layout of the 1.1 function at 833 ps. eco1's patches are fo
 - The amplitude weight is looked up in the active and the shadow table at once, in two instances of one lookup module, and the take picks the result. Reason: the first placement at 833 ps (run 18a) has ``u_ctrl/u_sync_commit/sync_out`` through the take and the shadow table select to ``u_linebuf/even_pixel[18]`` at +12.9 ps, the worst endpoint. The commit is still taken in the same cycle, and no synchronizer stage is copied or moved.
 - The prefetch entries of the line buffer select their data by the write match alone, and the late pop only closes the clock gate. Reason: the second placement (run 18b) has ``u_ctrl/u_sync_bist/sync_out`` through the stop, the forward decision, the window's consume and the pop to ``u_linebuf/g_slot[3].g_entry[0].stored[3]`` at +11.3 ps. An entry that is popped is never captured in the same cycle, which an assertion in the RTL holds.
 
-The copies add 84 flip-flops. The model's cycle table and the latency do not change.
+- The window holds only the four owed row flags that vary, since the centre row's is always 1, and the tree's apply pipeline stops at P8, where the edge unit takes the marker, since its P9 stage drove nothing. Reason: the sign-off ``rtl`` item on the first layout at 833 ps (run 18) reported ``1 registers of the RTL have no partner: u_window.owed_row_ok[2]`` and ``5 of 6699 registers' next states differ from the RTL: u_tree.apply, u_window.in_active[10], ...``. Synthesis removed the constant flag and kept apply[9], whose output nothing used until scan stitching put it in a chain. The item passed on the synthesized netlist and on the database before stitching, and failed after it. Neither register served the function.
+
+The range shift copies add 80 flip-flops (84 copies for the 4 registers they replace), the FIFO loses its two pointers, the window a flag that synthesis had removed, and the tree one flip-flop. The model's cycle table and the latency do not change.
 
 Physical plan
 -------------
@@ -302,6 +304,8 @@ Outline and utilization
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The block is an L: a bounding box 1.6 times as wide as it is tall, with the north-east corner (40% of the width, 45% of the height) left to the sensor-interface receiver. The L therefore covers 1 - 0.40 x 0.45 = 0.82 of the box. Utilization is 53% of the L, counting cells, taps and macros, on the placed design. The clock tree, hold repair and ECOs add to it after placement, so a routed layout is held to 52% to 56% (release 1.0: 53.2% placed, 54.5% routed), with fill and decap cells not counted.
+
+The outline is fixed, so release 2.0 budgets its area against the same band. One point of utilization is 229 um2 of the L. The 240 spare cells with their 15 ties take 24.5 um2 (0.11 points), the 328 tie cells that the repair gives each constant pin 14.3 um2, the 84 range shift copies about 30 um2, and the repair at 833 ps the rest. The own floorplan check measured 53.1% placed with all of them (run 18c) and 53.2% placed with the final RTL (run 20).
 
 The first outline was 220 x 137.5 um, sized for about 7,500 um2 of standard cells. The final one was set at RTL freeze from the placed design of the frozen RTL (run 04, after placement and repair):
 
@@ -339,6 +343,27 @@ Floorplan
 - The ring node, shadow registers and BIST sit between the SRAM pairs and the notch, under the ring pins.
 
 Signals use M1 to M7. M8 and M9 carry power only.
+
+Spare cells
+~~~~~~~~~~~
+
+Release 2.0 carries 240 spare cells for metal-only ECOs, about 0.5% of the cells, in 15 groups of 16. Each group holds the kinds that the functional ECO eco1 needed most (its 51 gates were 15 INVx1, 7 AND2x2, 6 BUFx2, 3 each of NAND2x1, NOR2x1 and OA21x2, and a few others):
+
+=========================================================  =====
+Cell                                                       Count
+=========================================================  =====
+INVx1                                                      3
+BUFx2, AND2x2                                              2 each
+NAND2x1, NOR2x1, AO21x1, OA21x2, AOI21x1, AND3x1, OR2x2,   1 each
+OA211x2
+SDFHx1 scan flop                                           1
+=========================================================  =====
+
+The gates are RVT and the flop is the LVT scan flop of the design. Every input of a group, the flop's clock, scan input and scan enable included, is tied low by the group's own TIELO, and every output is open, so a spare neither switches nor is timed. Spares and their tie nets are dont_touch. They are placed after global placement and stitching, before repair and legalization, and sit in the rows on the grid like any cell. The spare flops are in no scan chain.
+
+Six groups sit at the cells of the modules most likely to change: u_ctrl, u_ring and u_axis_in, each at the centres of the western and eastern halves of its cells. Nine spread evenly: the cells, sorted by x, are cut into three columns of equal count, each column by y into three, and a group goes to the middle of each part. ``flow/spares.tcl`` places them and the own floorplan check counts them.
+
+A metal-only ECO moves a spare's inputs from its tie net onto the nets it needs and connects its output, and routes only the nets whose pins change. It keeps every cell, the base layers and the fill, and changes wires and vias from M1 up. The dry ECO of run 18s (``make spare-eco``) connects one spare buffer into a ring net and left every cell, the base layers and the fill as they were (run 18s).
 
 Clock tree
 ~~~~~~~~~~

@@ -34,3 +34,33 @@ Run   RTL                                                                 Setup 
 In 18a synthesis had folded the take into the table lookup, so the take arrived early in it. In 18b the two lookups stand in instances of their own, which synthesis keeps apart. The path of 18b ended on the 56-bit data select of a prefetch entry, whose pop term the data does not need: an entry popped in a cycle is never captured in it, which an assertion in dbf_linebuf now holds. The range shift paths moved from -28.0 ps (1.0 at 833 ps) to +62.7 ps.
 
 After the tree (run 18t, 4_cts) setup at SS was +30.2 ps and hold at FF +6.3 ps, with 808 hold buffers, and the RTL was frozen again there. Placed utilization was 53.1% of the L with the spares, and SLVT 24.4% of cells.
+
+First route
+-----------
+
+The first full layout (run 18g, commit 6766e76) routed with no marker, and its first ECO round on the routed extraction read setup +10.3 ps and hold +7.9 ps at SS and FF. Sign-off's electrical check failed on one net in both modes::
+
+    fail slew/func/FF: 16 pins over; worst u_linebuf/g_bank[7].u_sram/_163_/A2 0.2113 ns (at most 0.187)
+
+One TIELOx1 drove all 64 constant write-data pins of the eight SRAMs (the upper nibble of each pixel's half word) over 65 loads, and its wire reached the far banks with a 211 ps edge. The 1.x layouts had the same net at 889 ps and met the Liberty's 320 ps. The repair stage now gives every constant pin a tie cell of its own (``repair_tie_fanout``, 322 TIELO and 6 TIEHI), which costs 14.3 um2. At global route the hold and shift-mode repairs had taken setup from +15.2 to +3.1 ps, so a last setup repair to the 15 ps margin follows them (+15.0 ps after it).
+
+Second route and its sign-off
+-----------------------------
+
+Run 18 (commit a9d14e6) routed with no marker, and both ECO rounds made no edit: setup +21.5 ps at SS, hold +7.9 ps at FF, no slew or capacitance over the limits. ``signoff run signoff/dbf_1200.toml --record`` on it passed 28 checks and failed one::
+
+    FAIL  rtl          5 of 6 items passed, 838 s
+            fail registers: 5 of 6699 registers' next states differ from the RTL: u_tree.apply, u_window.in_active[10], u_window.in_active[11], u_window.in_active[12], u_window.in_active[13]
+            note: 1 registers of the RTL have no partner: u_window.owed_row_ok[2]
+
+The item passed on the synthesized netlist and on the databases of the floorplan, scan swap and global placement stages, and failed from scan stitching on, where only the scan inputs and the chain-end buffers change. Two registers lay behind it. owed_row_ok[2], the centre row's owed flag, is always 1, and synthesis removed it. u_tree.apply[9] drove nothing (the edge unit takes the marker at P8), and synthesis kept it in its module, so stitching put its output into a chain. Both went from the RTL (commit 2f84d50), and the item passed on a stitched database of that RTL. The figures that the run recorded were discarded.
+
+Dry metal-only ECO
+------------------
+
+Run 18s, ``make spare-eco`` on run 18's layout: the spare BUFx2 spare_02_03 went between u_ring/_0841_ and the D pin of u_ring/refused, 6.9 um from it, and the three nets whose pins changed lost their wires. The detailed router took 31 minutes at 4 threads, left no marker, and moved 17 more nets' wires. Sign-off on the result (``--only frozen,equiv``)::
+
+    PASS  equiv        6 of 6 items passed, 58 s
+    PASS  frozen       5 of 5 items passed, 72 s
+
+with base_layers, ports, pins, pin_order and outline unchanged, cells added, removed, resized and moved 0, and nets_rerouted 20.

@@ -1,0 +1,20 @@
+Run 20: release 2.0 from a clean checkout
+========================================
+
+Run 20 builds release 2.0 from a clean checkout of commit 2f84d50, the RTL without the two dead registers that failed run 18's rtl item, in an empty environment (``env -i``, ``make handoff THREADS=8``).
+
+Placement and tree
+------------------
+
+Placed setup at SS was +21.3 ps and hold at FF +3.6 ps (ideal clocks), 53.2% over the L. After the tree setup was +17.4 ps and hold +6.8 ps, and +17.0 ps at global route. So the RTL met the freeze rule of the speed grade (at least +20 ps placed, at least 0 after the tree) in its final form too.
+
+ECO rounds
+----------
+
+The routed extraction read setup -21.4 ps at SS, on u_window/in_depth and on the P5 adders of taps 11 and 12, 38 ps under the global route's estimate. Round 1 swapped 7 cells to faster threshold voltages and one pair of pins, to +0.6 ps on that extraction, and routed the whole block again: -10.5 ps. Round 2 swapped one pair of pins, to +1.2 ps, and routed again: -6.3 ps::
+
+    eco: round 2, func at ss: hold 26.5 ps, setup -6.3 ps
+    eco: round 2, func at ff: hold 6.1 ps, setup 217.8 ps
+    6_2_eco: failed after 1859 s, see build/dbf_1200/logs/6_2_eco.log
+
+Each round repaired to zero, and each complete reroute then moved the slack by 7 to 11 ps. The rounds now repair setup to a 15 ps margin (commit c692fd0), and the build goes on from round 1 in the same checkout.

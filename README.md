@@ -1,88 +1,103 @@
 # Dragonet-DBF
 
-Dragonet-DBF is the amplitude-guided joint bilateral depth filter of the headset SoC. It takes 32-bit depth pixels from the time-of-flight engine on an AXI4-Stream slave, filters each one over a 5x5 window (13 taps) with range and amplitude weights from programmable tables, replaces pixels across a depth step by the normalized weighted depth, and sends depth and confidence on a valid-only stream at one pixel per cycle. Four lines sit in eight 256x64 SRAMs. A register ring on its own 100 MHz clock loads the tables and runs March C- BIST. The block is built in ASAP7 for 1.125 GHz (889 ps) in an L-shaped outline.
+Dragonet-DBF is the amplitude-guided joint bilateral depth filter of the headset SoC. It takes 32-bit depth pixels from the time-of-flight engine on an AXI4-Stream slave, filters each one over a 5x5 window (13 taps) with range and amplitude weights from programmable tables, replaces pixels across a depth step by the normalized weighted depth, and sends depth and confidence on a valid-only stream at one pixel per cycle. Four lines sit in eight 256x64 SRAMs. A register ring on its own 100 MHz clock loads the tables and runs March C- BIST. The block is built in ASAP7 in an L-shaped outline. Release 2.0 runs clk at 833 ps (1.2 GHz), and the same layout serves the 1.125 GHz (889 ps) part with the 1.x SDC.
 
-![Layout of dbf: L outline, eight SRAMs, standard-cell area and pin groups](runs/dbf_overview.png)
+![Layout of dbf, release 2.0: L outline, eight SRAMs, standard-cell area, spare cells and pin groups](runs/dbf_overview.png)
 
-The RTL is frozen (doc/spec.rst, "RTL freeze"). Release 1.1 changes it only by the functional ECO eco1, made on the signed-off 1.0 layout.
+## Release 2.0
 
-## Release 1.1
+**Release 2.0 is a new layout of the 1.1 function for the 1.2 GHz speed grade (configuration dbf_1200). It is not signed off yet.** Run 18's layout passed 28 of 29 sign-off checks and failed rtl on two dead registers, which the RTL no longer has (commit 2f84d50). Run 20, the clean-checkout build of that RTL, ended its ECO rounds 6.3 ps short of setup at SS, and the rounds now repair to a 15 ps margin (commit c692fd0), from which run 20 is being built again. Record: runs/18_speed_grade.rst (the RTL, flow and sign-off work) and runs/20_release_2_0.rst (the clean-checkout build); notes: doc/release_notes.rst.
 
-**Release 1.1 is the layout of release 1.0 (the flow of commit 11f7d36) with the functional ECO eco1 of commit 2f4e57f on it.** Record: runs/16_eco1.rst (the ECO) and runs/17_release_1_1.rst (the release runs); notes: doc/release_notes.rst.
+What changed from 1.1, and why:
 
-What changed from 1.0, and why:
-
-- **eco1.** Two reset-against-BIST cases that 1.0 decides otherwise than the specification: a ring reset released up to about two ring cycles before the BIST acknowledge, or held over it, lost the result, and a clk reset shortly after the acknowledge started a second run. New bench steps across the acknowledge fail on the 1.0 RTL (``make eco1-bench-fails``) and pass on the patched copy. The filter domain now holds its BIST acknowledge until BIST_DONE comes back through a new synchronizer, the ring's acknowledge synchronizer resets to 0, and the START synchronizer stays in reset for 32 cycles after a clk reset (doc/spec.rst, Memory BIST).
-- **The ECO** (eco/) runs on the routed 1.0 database: it copies the patched synthesis's cones of the 12 changed registers and the 2 added ones, sweeps the old cones, places the new cells in fill space with every 1.0 cell locked, stitches the two new scan flops into chain 2 next to the flop whose clock they share, and routes only the 82 nets whose pins changed, with every other wire held. The 48,704 other nets keep their 1.0 wires exactly.
-- **ECO size:** 53 cells added (51 gates, 2 scan flops), 31 removed, 0 resized, 0 moved; 82 nets routed (53 new, 29 with changed pins). It changes the base layers (the new and removed cells), the M1 to M6 wiring and the V1 to V5 vias; M7, M8 and M9 are unchanged.
-- **Hand-off corrections:** the SDC views are plain SDC with the budgets resolved per corner; the LEF leaves the wide-metal spacing (72 nm on M4 and M5) free round each pin, which a chip router needs to reach it; the shift-mode Liberty views time the registers behind clock gates. The 1.0 views, rebuilt with these corrections, are in views/1.0/.
+- **The function is 1.1's, cycle for cycle at every port.** eco1's RTL patch is folded into rtl/, and the bench is the locked bench of 1.1, run at 833 ps (`+period_ns=0.833` on every run).
+- **Timing at 833 ps.** Four RTL changes keep every port cycle and remove the paths that 833 ps could not carry: the input FIFO as head and tail registers, a range shift copy in each tap, both amplitude tables looked up at once with the take on the last mux, and the prefetch entries' data selected by the write match (doc/spec.rst, RTL freeze, each with the report line that is its reason). Placed setup at SS went from +12.9 ps (run 18a) to +47.4 ps (run 18c), and +30.2 ps after the tree, before the RTL was frozen again.
+- **Constraints.** Budgets of 40.5% and 49.5% of each port's own clock, set_max_delay at 833 ps in both modes, and the data slew of 187 ps (0.9 of a quarter of the period) set by set_max_transition, so the flow repairs to it and sign-off judges every net.
+- **Spare cells.** 240 spare cells in 15 groups of 16 (gates of eco1's kinds, inverters, buffers and a scan flop), tied low and dont_touch, six groups at the control, ring and input stage and nine evenly over the cells. A dry metal-only ECO connects one spare buffer into a net and passes sign-off's frozen check with the base layers kept (run 18s).
+- **Flow mends.** Each constant pin gets its own tie cell; setup is repaired again at global route after the hold and shift repairs; the ECO rounds route again when a repair changes a net's pins without changing a cell.
 
 | Run | Verdict |
 |---|---|
-| Run 17: `make -j2 signoff` from a clean checkout of 2f4e57f, brought forward to 7e95c02 before sign-off (runs/17_release_1_1.rst) (both layouts) | `SIGNOFF PASS dbf: 29 passed; not applicable: lock, frozen, antenna, levels, faults` and `SIGNOFF PASS dbf_eco1: 30 passed; not applicable: lock, antenna, levels, faults`; own checks pass on both layouts; every committed view rebuilt equal |
-| Run 17r: `signoff run signoff/dbf_eco1.toml --release` on run 17's ECO'd layout | `SIGNOFF PASS dbf_eco1: 31 passed; not applicable: antenna, levels, faults`, release bars applied, lock compared |
-
-## Release 1.0
-
-Release 1.0 is the layout that commit 11f7d36 builds (runs/15_release.rst). Run 15, `make signoff THREADS=8` from a clean checkout of 11f7d36: `SIGNOFF PASS dbf: 29 passed; not applicable: lock, frozen, antenna, levels, faults`, own checks passing; run 15r, `signoff run signoff/dbf.toml --release` on that layout: `SIGNOFF PASS dbf: 30 passed; not applicable: frozen, antenna, levels, faults`. Its views as released are in the history of views/ at commit c7ee233; views/1.0/ holds them rebuilt with the corrections of release 1.1.
-
-The clock tree is planned from its loads (doc/spec.rst, "Clock tree"): clock gates drive their registers directly, copied where the registers are spread and sized to their load, each SRAM has its own clock buffer, and scan chains keep each gate's registers together. Against run 10's stock tree this cut the hold buffers at the tree stage from 3,917 to 627 and the cell area from 7,084 to 6,731 um2 (the tree of runs 09 and 10, at 3044d9e and 031726c, against run 12 at 7665435). The full-layer picture is runs/dbf_layout.png and the clock tree runs/dbf_clock_tree.png, both of run 14's layout, which is run 15's; runs/dbf_eco1.png marks the cells that eco1 added.
+| Run 18: `signoff run signoff/dbf_1200.toml --record` on the layout of a9d14e6 (RTL before 2f84d50) | `SIGNOFF FAIL dbf_1200: 28 passed; failed: rtl` (u_window.owed_row_ok[2] without a partner, u_tree.apply[9] driving only a scan chain); its figures were not kept |
+| Run 18s: `make spare-eco` on run 18's layout | `PASS frozen` (base layers kept, 0 cells changed, 20 nets rerouted) and `PASS equiv` |
+| Run 20: `make handoff` from a clean checkout of 2f84d50 | ECO round 2: setup -6.3 ps at SS, hold +6.1 ps at FF; the flow stopped |
 
 ## Status
 
-Figures of release 1.1 come from run 16, the ECO's sign-off on the layout of commit 2f4e57f, which run 17 rebuilt byte for byte, those of release 1.0 from run 15 (commit 11f7d36). Figures that rest on the SRAM's typical-only timing view or its power estimate are marked as estimates.
+Figures of release 2.0 come from run 18's sign-off (layout of a9d14e6, the RTL before the last fix, not signed off) unless the row names run 20; those of release 1.1 from run 16 (commit 2f4e57f, rebuilt byte for byte by runs 17 and 19). Figures that rest on the SRAM's typical-only timing view or on its power are estimates.
 
-| Target | Requirement | Release 1.1 (eco1) | Release 1.0 |
+| Target | Requirement | Release 2.0 (dbf_1200) | Release 1.1 |
 |---|---|---|---|
-| Throughput | 1 pixel per cycle (goal 0.999) | 1.0000 on the 1,024 x 40 virus frame | 1.0000 |
+| Period | 833 ps (1.2 GHz grade); 889 ps (1.125 GHz) | 833 ps | 889 ps |
+| Throughput | 1 pixel per cycle (goal 0.999) | 1.0000 on the 1,024 x 40 virus frame at 833 ps | 1.0000 |
 | Latency | 32 cycles | L = 19 (19 to 21 cycles); the last two rows of a frame leave at fixed later cycles (open, see below) | same |
-| Setup, clk at SS with 5% OCV | 889 ps, 27 ps uncertainty | +17.0 ps (the 1.0 path, u_axis_in/read_pointer to a line-buffer clock gate) | +18.6 ps |
-| Hold at FF | 8 ps uncertainty | +5.6 ps (func and shift) | +5.7 ps |
-| Clock-pin slew at TT | 60 ps | 40.4 ps | 40.4 ps |
-| Data slew and capacitance | Liberty (320 ps, 23.04 fF); the specification's 200 ps (Data slew) | Liberty limits met; the ECO's own nets under 200 ps (``make slew-check``); 1.0's nets above 200 ps kept (73 at SS, 44 at FF, listed) | 293.4 ps and 15.4 fF worst, at FF |
-| Port-register skew | 5% of the period | 18.4 ps of 44.45 (clk), 56.6 ps of 500 (ring_clk) | 18.4 ps of 44.45 (clk), 56.6 ps of 500 (ring_clk) |
-| Port arcs against 1.0 | ECO: at most 2 ps | at most 0.89 ps at SS and 0.34 ps at FF (`make liberty-compare`, runs/16_liberty_compare.tsv); clock arrival at the port registers within 0.13 ps | - |
-| Clock skew | no limit of its own | 74.2 ps | 74.2 ps |
-| Utilization over the L | 53% placed; 52% to 56% routed, fill not counted | 54.5% routed | 53.2% placed, 54.5% routed |
-| SLVT share | at most 32% of cells | 25.5% (12,312 of 48,304) | 25.5% (12,297 of 48,282) |
-| Pin edges | west, south, and north west of the notch; none on the notch edges | 143 signal pins, none misplaced (``make check-floorplan``) | same |
-| M8 and M9 | power only | no signal wire above M7 (0 um of signal wire on M8 and M9) | same |
+| Setup, clk at SS with 5% OCV | 27 ps uncertainty | +21.5 ps (run 18); run 20: -6.3 ps after its second ECO round (open) | +17.0 ps at 889 ps |
+| Hold at FF | 8 ps uncertainty | +7.9 ps (run 18); run 20: +6.1 ps | +5.6 ps |
+| Clock-pin slew at TT | 60 ps | 47.2 ps | 40.4 ps |
+| Data slew | 0.9 of a quarter of the period: 187 ps at 833 ps (200 ps at 889 ps) | 0 pins over 187 ps at SS, TT and FF in both modes (worst 161.4 ps at SS), judged by sign-off | Liberty's 320 ps met; 73 nets at SS and 44 at FF over 200 ps |
+| Port-register skew | 5% of the period | 20.3 ps of 41.65 (clk), 58.4 ps of 500 (ring_clk), at SS | 18.4 ps of 44.45 (clk), 56.6 ps of 500 (ring_clk) |
+| Pins against 1.1 | same edges, order and shapes | 145 of 145 LEF pins equal to 1.1's (`make pin-compare`) | - |
+| Clock skew | no limit of its own | not read on run 18 | 74.2 ps |
+| Utilization over the L | 52% to 54% placed (53% planned), 52% to 56% routed, fill not counted, spares counted | 53.1% placed (run 18c), 53.2% placed (run 20) | 54.5% routed |
+| SLVT share | at most 32% of cells | 24.2% placed (11,266 of 46,477) | 25.5% (12,312 of 48,304) |
+| Spare cells | about 0.5% of the cells | 240 in 15 groups (24.5 um2 with their ties); dry metal-only ECO passes frozen (base layers) and equiv (run 18s) | none |
+| Pin edges | west, south, and north west of the notch; none on the notch edges | 143 signal pins, none misplaced (`make check-floorplan`) | same |
+| M8 and M9 | power only | no signal wire above M7 | same |
 | Outline (goal) | 214.8 x 134.25 um | 28,837 um2 | same |
-| Static IR drop | 2.4% per rail at virus power | 1.67% VDD, 1.68% VSS (11.8 mV), 74.3 mW (estimate) | 1.67% VDD, 1.68% VSS, 74.3 mW (estimate) |
+| Static IR drop | 2.4% per rail at virus power | 1.71% VDD, 1.76% VSS (12.3 mV), 77.5 mW of which the SRAMs 46.9 mW (conservative estimate) | 1.67% VDD, 1.68% VSS, 74.3 mW (estimate) |
 | Routing | M1 to M7 signals, no DRC | M2 to M7, 0 router markers, DRC and LVS pass | same |
-| Scan | full scan, eight chains | 844, 845, 847, 4 x 845 on clk, 761 on ring_clk; shift simulation passes | 844, 6 x 845, 761 |
-| BIST | March C- on all eight SRAMs | `test=bist` and `test=bist_fault` pass on the final netlist, with the reset steps | pass |
-| Placed instances | about 50,000 | 48,304 placed cells | 48,282 |
-| Function | bench, coverage, mutants, gatesim, equivalence | all pass; coverage 100% of lines and branches; mutants 29 of 30 and 18 of 20 (3 survivors, listed); rtl passes | all pass |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks (runs 16 and 17); release run 31 checks (run 17r) | SIGNOFF PASS, 29 checks (run 15) |
+| Scan | full scan, eight chains | 851, 852, 852, 851, 852, 852, 852 on clk, 761 on ring_clk; 15 spare flops outside by plan | 844, 845, 847, 4 x 845, 761 |
+| BIST | March C- on all eight SRAMs | `test=bist` and `test=bist_fault` pass on the final netlist at 833 ps, with the reset steps | pass |
+| Placed instances | about 50,000 | 48,721 placed cells | 48,304 |
+| Function | bench, coverage, mutants, gatesim, equivalence | bench 16 of 16 at 833 ps, coverage 100% of lines and branches, mutants 29 of 30 and 18 of 20 (the 1.x survivors), gatesim, equiv and crossings pass; rtl failed on run 18 and passes on a stitched database of 2f84d50 | all pass |
+| Sign-off | SIGNOFF PASS | not signed off (run 18: 28 of 29 checks; run 20: setup miss) | SIGNOFF PASS, 30 checks (runs 16 and 17), 31 in the release run (17r) |
 
 What stays open:
 
 - The bottom two rows of a frame cannot leave within 32 cycles of their last window pixel, because all three of the last output rows complete during the frame's last input line. They leave at fixed cycles counted from the frame's last pixel, as doc/integration.rst states.
-- Three mutants survive, with the reasons in doc/verification.rst; a second draw leaves one more in the ECO's logic that no port can show.
-- 73 signal nets at SS and 44 at FF of the 1.0 layout exceed the specification's data slew of 200 ps (doc/verification.rst, Known weaknesses); repairing them means rebuilding from global route, which an ECO on the 1.0 layout does not do.
-- Timing through the SRAMs, power and IR drop rest on the SRAM's typical-only view and a 2.5 mW power figure per SRAM: estimates.
-- The rtl item rests 22 divider compare points on random runs; `make module-equiv` proves the divider and adder tree equal to their RTL modules.
-- The ECO's route holds the corner spacing of new wires to held ones by 14 small routing blockages at the places where sign-off's routing check found it broken on earlier routes (eco/eco1_keepouts.txt).
+- Three mutants survive the default draw, as in 1.x, and a second draw leaves three more, none in the logic that 2.0 changed; one of them (the commit synchronizer's second-stage reset held inactive) has no directed test yet (doc/verification.rst).
+- Timing through the SRAMs, power and IR drop rest on the SRAM's typical-only view, and power counts each SRAM twice (its Liberty power and the requirement's 2.5 mW): conservative estimates.
+- The 1.125 GHz part is the same layout with the 1.x SDC. Every budget of that SDC is at least as long as at 833 ps, so it was not signed off as a run of its own.
+- The releases 1.0 and 1.1 keep their 1.x weaknesses (data slew over 200 ps, no spares); release 2.0 closes both.
 - No 'tool:' row is open.
+
+
+## Release 1.1
+
+Release 1.1 is the layout of release 1.0 with the functional ECO eco1 on it (eco/), released at commit c873aba: run 17, `make -j2 signoff` from a clean checkout, gave `SIGNOFF PASS dbf: 29 passed` and `SIGNOFF PASS dbf_eco1: 30 passed`, and run 17r, the release run, `SIGNOFF PASS dbf_eco1: 31 passed` (runs/17_release_1_1.rst). eco1 holds the BIST acknowledge until BIST_DONE returns through a new synchronizer, resets the ring's acknowledge synchronizer to 0 and holds the START synchronizer in reset for 32 cycles after a clk reset. The ECO changed 53 cells and routed 82 nets, with every other 1.0 wire kept.
+
+## Release 1.0
+
+Release 1.0 is the layout of the flow of commit 11f7d36, released at commit c7ee233: run 15, `make signoff` from a clean checkout, gave `SIGNOFF PASS dbf: 29 passed`, and run 15r, the release run, `SIGNOFF PASS dbf: 30 passed` (runs/15_release.rst).
+
+## Rebuilding releases 1.0 and 1.1
+
+`make release-1.0` and `make release-1.1` rebuild each release from its release commit in a tree of its own under build/release/ and run its `make signoff` there, as its README states: the layouts, their views, the project's own checks and the sign-off command. Run 19 did both:
+
+| Release | Commit | Verdict (run 19) |
+|---|---|---|
+| 1.0 | c7ee233 | `SIGNOFF PASS dbf: 29 passed; not applicable: lock, frozen, antenna, levels, faults`; own checks pass |
+| 1.1 | c873aba | `SIGNOFF PASS dbf: 29 passed` and `SIGNOFF PASS dbf_eco1: 30 passed; not applicable: lock, antenna, levels, faults`; own checks pass on both layouts |
+
+Both layouts came out byte for byte as in run 17 (runs/19_release_rebuilds.rst).
 
 ## Hand-off views
 
-`make handoff` writes the views of the 1.0 layout to `build/dbf/handoff/`, and `make eco1-handoff` those of the ECO'd layout to `build/dbf_eco1/handoff/`: GDS, the LEF abstract (the L as an OVERLAP shape, nothing in the notch, the wide-metal spacing free round each pin), Liberty for func at SS, TT and FF and for shift at SS and FF, the netlist with scan and BIST and one with supply pins, SPEF, plain SDC for each mode and corner, the pin order and the clock arrival. The text views of release 1.1 are committed in `views/`, those of the 1.0 layout in `views/1.0/`, and sign-off's rebuilt checks hold each set equal to the one just built. The own checks time dbf as a macro in a small top from the views against the flat netlist (every port within 5 ps), compare the plain SDC's port slacks with the sign-off SDC's, route a chip-level buffer to every signal pin of the LEF, and hold the ECO'd Liberty's port arcs within 2 ps of 1.0's. doc/integration.rst says how to use the views.
+`make handoff` writes the views of release 2.0 to `build/dbf_1200/handoff/`: GDS, the LEF abstract (the L as an OVERLAP shape, nothing in the notch, the wide-metal spacing free round each pin), Liberty for func at SS, TT and FF and for shift at SS and FF, the netlist with scan and BIST and one with supply pins, SPEF, plain SDC for each mode and corner at 833 ps, the pin order and the clock arrival. The text views are committed in `views/`, and sign-off's rebuilt check holds them equal to the ones just built. The views of 1.0 and 1.1 stay at their release commits. The own checks time dbf as a macro in a small top from the views against the flat netlist (every port within 5 ps), compare the plain SDC's port slacks with the sign-off SDC's, route a chip-level buffer to every signal pin of the LEF, and hold every LEF pin equal to release 1.1's. doc/integration.rst says how to use the views.
 
-To build both releases and their views from a checkout: `make -j2 signoff` (the flow runs at 8 threads, the default, and repeats exactly at that count), then `signoff run signoff/dbf_eco1.toml --release`.
+To build release 2.0 and its views from a checkout: `make signoff` (the flow runs at 8 threads, the default, and repeats exactly at that count), then `signoff run signoff/dbf_1200.toml --release`.
 
 ## Layout of the repository
 
 - `rtl/`: SystemVerilog, one module per file; top `dbf`.
-- `tb/`: the self-checking testbench and the SRAM simulation model.
+- `tb/`: the self-checking testbench and the SRAM simulation model, as locked for release 1.1.
 - `model/`: the bit-exact reference model and the vector generator; `tests/`: model checks and test inputs.
-- `constraints/`: SDC for the `func` and `shift` modes.
-- `flow/`: ORFS synthesis settings and the project's own OpenROAD stages.
-- `signoff/`: sign-off configuration and locked limits.
-- `views/`: the committed hand-off views of release 1.1 (LEF, Liberty, SDC, pin order, clock arrival), written by `make eco1-handoff`; `views/1.0/` those of the 1.0 layout.
-- `eco/`: the functional ECO eco1: RTL and bench patches, its synthesis settings and the ECO stage scripts.
-- `doc/`: specification, interface, integration notes, design review.
+- `constraints/`: SDC for the `func` and `shift` modes at 833 ps.
+- `flow/`: ORFS synthesis settings and the project's own OpenROAD stages, the spare cells and the dry metal-only ECO among them.
+- `signoff/`: sign-off configuration of dbf_1200 and of its dry ECO, and the locked limits of all three configurations.
+- `views/`: the committed hand-off views of release 2.0 (LEF, Liberty, SDC, pin order, clock arrival).
+- `eco/`: the record of the functional ECO eco1 of release 1.1 (RTL and bench patches, settings, stage scripts), which runs from the release commit of 1.1.
+- `doc/`: specification, interface, integration notes, verification, design review, release notes.
 - `runs/`: run table and records.
 
 ## Tools
@@ -91,9 +106,11 @@ The project needs the machine's OpenROAD, OpenROAD-flow-scripts (asap7 platform)
 
 ## Use
 
-- Test command (what CI runs): `make ci`. It runs the model checks, `signoff run --only lock,design,bench,coverage,mutants` on both configurations (dbf and dbf_eco1, whose sources are the 1.0 files with the patches in eco/ applied by `make eco1-src`), the eco1 bench against the 1.0 RTL (which must fail), the flow through placement and repair, `signoff run --early` on the placed database, and the floorplan and scan check with its bad-input cases.
-- `make placed` builds through placement and repair; every stage saves a database in `build/dbf/` and reruns only when the content of its inputs changes.
-- `make finish` builds release 1.0 through clock tree, routing and two ECO rounds to `build/dbf/final.gds`, `final.odb`, `final.v` and `final.spef`. `make eco1-finish` builds the ECO'd layout in `build/dbf_eco1/` from it.
-- `make signoff` builds both layouts and their views, and runs the project's own checks (`make own-checks`: floorplan and scan targets, scan shift on the final netlist, four-state reset run, module-equiv, the hand-off harness, the SDC and pin-access checks, the clock report; on the ECO'd layout also the data slew of its nets and its port arcs against 1.0) and the sign-off command on each, then adds the IR part of the hand-off.
-- `make clock-report` gives insertion delay and skew by clock, mode and corner; `make slew-report` lists the nets over the data slew limit; `make pictures` and `make eco1-picture` draw the pictures in runs/.
+- Test command (what CI runs): `make ci`. It runs the model checks, `signoff run --only lock,design,bench,coverage,mutants` on dbf_1200, the flow through placement and repair, `signoff run --early` on the placed database, and the floorplan and scan check with its bad-input cases.
+- `make placed` builds through placement and repair; every stage saves a database in `build/dbf_1200/` and reruns only when the content of its inputs changes.
+- `make finish` builds through clock tree, routing and two ECO rounds to `build/dbf_1200/final.gds`, `final.odb`, `final.v` and `final.spef`.
+- `make signoff` builds the layout and its views, and runs the project's own checks (`make own-checks`: floorplan, scan and spare-cell targets, scan shift on the final netlist, four-state reset run, module-equiv, the hand-off harness, the SDC and pin-access checks, the pin comparison with 1.1, the ECO-round change case, the clock report) and the sign-off command, then adds the IR part of the hand-off.
+- `make spare-eco` runs the dry metal-only ECO on the final layout and sign-off's frozen and equiv checks on it.
+- `make release-1.0` and `make release-1.1` rebuild and judge the earlier releases from their release commits.
+- `make clock-report` gives insertion delay and skew by clock, mode and corner; `make pictures` draws the pictures in runs/.
 - `make ir-floorplan` runs static drop on the grid with an estimated power.
