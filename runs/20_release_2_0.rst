@@ -17,4 +17,9 @@ The routed extraction read setup -21.4 ps at SS, on u_window/in_depth and on the
     eco: round 2, func at ff: hold 6.1 ps, setup 217.8 ps
     6_2_eco: failed after 1859 s, see build/dbf_1200/logs/6_2_eco.log
 
-Each round repaired to zero, and each complete reroute then moved the slack by 7 to 11 ps. The rounds now repair setup to a 15 ps margin (commit c692fd0), and the build goes on from round 1 in the same checkout.
+Each round repaired to zero, and each complete reroute then moved the slack by 7 to 11 ps. The rounds were then set to repair setup to a 15 ps margin (commit c692fd0), and the same checkout went on from round 1 (run 20b). Round 1 swapped 16 cells and 6 pairs of pins, to +15.2 ps on the extraction, and its reroute of the whole block gave -16.9 ps on the same endpoint (u_window/in_depth[258]), with three pins of u_window 2.4 ps over the data slew::
+
+    eco: round 1, func at ss: hold 27.0 ps, setup -16.9 ps
+    eco: round 1, func at ff: hold 4.9 ps, setup 216.8 ps
+
+A margin does not hold through a reroute of every net: the complete reroute that each round makes after any edit moves the worst slack by 7 to 32 ps either way. Run 18's layout of the earlier RTL routed at +21.5 ps with no edit at all.
