@@ -33,12 +33,12 @@ The base carries 240 spare cells for metal-only ECOs in 15 groups of 16: three I
 Verdicts
 ~~~~~~~~
 
-Run 18, the sign-off of the first complete layout at 833 ps (commit a9d14e6), passed 28 of 29 checks and failed rtl on two registers that the RTL no longer has (commit 2f84d50). Run 20, the build of that RTL from a clean checkout, ended its second ECO round 6.3 ps short of setup at SS. The ECO rounds now repair to a 15 ps margin (commit c692fd0). Releases 1.0 and 1.1 rebuilt from their release commits pass as they did (run 19).
+Run 18, the sign-off of the first complete layout at 833 ps (commit a9d14e6), passed 28 of 29 checks and failed rtl on two registers that the RTL no longer has (commit 2f84d50). Run 20, the build of that RTL from a clean checkout, ended its second ECO round 6.3 ps short of setup at SS. With the rounds repairing to a 15 ps margin (commit c692fd0) the first round's reroute of every wire left -16.9 ps, and routing only the touched nets stopped on DRT-1231 (runs/20_release_2_0.rst). Releases 1.0 and 1.1 rebuilt from their release commits pass as they did (run 19).
 
 What stays open
 ~~~~~~~~~~~~~~~
 
-- Sign-off of release 2.0 is open until run 20 completes with the 15 ps ECO margin.
+- Release 2.0 is not signed off: the ECO rounds do not close setup at SS on the layout of the final RTL, and views/ still holds the views of release 1.1 (signoff/pending).
 - The latency of the last two rows of a frame, the three mutant survivors of 1.x and the SRAM estimates stand as in release 1.1.
 - Power and IR drop are conservative estimates: each SRAM counts its Liberty power and the requirement's 2.5 mW.
 

@@ -103,37 +103,41 @@ set changed [eco_changed_cells $block $before]
 set changed_nets [eco_changed_nets $block $nets_before]
 
 # REROUTED NETS
-# Only the nets of changed cells and the nets whose pins changed lose their wires, and
-# the detailed router routes them among the wires that stay. Routing every wire again
-# after any edit, as the rounds did since runs 07 and 08 (DRT-1231 on untouched pins),
-# moved setup by 7 to 32 ps each time at 833 ps and undid the repair (runs 20a and 20b).
-# The dry metal-only ECO of run 18s routed three nets so, with no marker. A repair can
-# change a net's pins without changing any cell (a pin swap), so a change of pins counts
-# too, and so does any net that the incremental global route leaves without a wire.
-set touched [dict create]
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
+# On this block the router's incremental mode stopped with DRT-1231 on pins of untouched
+# nets, first next to the new cells and then, with those nets routed again too, on a scan
+# enable pin (runs 07 and 08). Once anything has changed, every signal wire is therefore
+# routed again along the guides that the global route keeps. A repair can change a net's
+# pins without changing any cell (a pin swap, or a buffer removed and put back by the
+# same name), and the global route then drops that net's wire: a change of pins counts
+# as a change too.
+set rerouted 0
+if {[llength $changed] > 0 || [llength $changed_nets] > 0} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr rerouted
     }
-  }
-}
-foreach net $changed_nets {
-  dict set touched [$net getName] $net
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
   }
 }
 global_route -end_incremental
 
+# Any net left without its wire, by the repair or by the incremental global route, sends
+# the round to the detailed router as well.
 set unwired [eco_unwired_nets $block]
-set rerouted [llength $unwired]
+if {[llength $unwired] > 0 && $rerouted == 0} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
+  }
+}
 puts "eco: round $round, [llength $changed] cells changed, [llength $changed_nets] nets with changed pins,\
-  [dict size $touched] nets touched, $rerouted nets without a wire routed again"
+  [llength $unwired] nets without a wire, $rerouted nets routed again"
 
 # ROUTE
 set drc_report $build_dir/reports/${result}_drc.rpt

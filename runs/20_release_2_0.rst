@@ -23,3 +23,13 @@ Each round repaired to zero, and each complete reroute then moved the slack by 7
     eco: round 1, func at ff: hold 4.9 ps, setup 216.8 ps
 
 A margin does not hold through a reroute of every net: the complete reroute that each round makes after any edit moves the worst slack by 7 to 32 ps either way. Run 18's layout of the earlier RTL routed at +21.5 ps with no edit at all.
+
+Routing only the touched nets
+-----------------------------
+
+Run 20c (commit 72f1452) tried the cure that run 18s suggested: round 1 repaired to the 15 ps margin again (15 cells, 9 nets with changed pins), only the 55 nets of those cells and pins lost their wires, and the detailed router was to route them among the kept wires. In its second pass it stopped on a pin of a net that the round had not touched, as runs 07, 08 and 16a had::
+
+    eco: round 1, 15 cells changed, 9 nets with changed pins, 55 nets touched, 55 nets without a wire routed again
+    [ERROR DRT-1231] Pin u_axis_in/guard_width\[1\]$_DFFE_PP_/D does not have access point
+
+The round therefore routes every wire again, as before run 20c (flow/eco.tcl of commit c692fd0), and release 2.0 is not signed off. What has not been tried: routing the touched nets with every other wire held as special shapes in a DEF session, as eco1 did (runs 16 and 16c), or destroying the wire of each net that DRT-1231 names and routing again; and more setup margin ahead of the first route, so that the routed block needs no edit, as run 18's did (+21.5 ps).

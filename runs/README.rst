@@ -58,6 +58,7 @@ Run  Date        Commit   Stage reached       WNS    TNS  Hold  Overflow  DRC  A
 19b  2026-12-26  c873aba  sign-off (whole)    +17.0  0    +5.6  0         0    6,738     make release-1.1: SIGNOFF PASS dbf 29 and dbf_eco1 30; own checks pass; layouts equal to run 17's
 20a  2026-12-26  2f84d50  ECO round 2         -6.3   -    +6.1  0         0    -         clean checkout: placed +21.3, tree +17.4, global route +17.0, routed -21.4; rounds to zero left -10.5 and -6.3
 20b  2026-12-26  c692fd0  ECO round 1         -16.9  -    +4.9  0         0    -         same checkout, rounds to a 15 ps margin: repaired to +15.2, the reroute gave -16.9 and 3 pins 2.4 ps over 187 ps
+20c  2026-12-26  72f1452  ECO round 1 (fail)  -      -    -     -         -    -         same checkout, only the 55 touched nets routed among kept wires: DRT-1231 on an untouched pin; reverted
 ===  ==========  =======  ==================  =====  ===  ====  ========  ===  ========  =========================================================================================
 
 Records: 01_trial_placement.rst, 02_ir_floorplan.rst, 03_clock_tree.rst, 04_route.rst, 05_signoff_first_final.rst, 06_signoff_full.rst, 07_eco_first.rst, 08_freeze_route.rst, 09_grid_m6.rst, 10_eco_clock_slew.rst, 11_clock_tree_plan.rst, 12_signoff_pass.rst, 13_deterministic_rebuild.rst, 15_release.rst, 16_eco1.rst, 17_release_1_1.rst, 18_speed_grade.rst, 19_release_rebuilds.rst, 20_release_2_0.rst. The choice of TAPS is in trial_synthesis.rst. dbf_layout.png (all routing), dbf_overview.png (outline, SRAMs, cell area and pin groups) and dbf_clock_tree.png show the layout of run 14; records of earlier runs that embed dbf_layout.png now show run 14 too.

@@ -6,7 +6,7 @@ Dragonet-DBF is the amplitude-guided joint bilateral depth filter of the headset
 
 ## Release 2.0
 
-**Release 2.0 is a new layout of the 1.1 function for the 1.2 GHz speed grade (configuration dbf_1200). It is not signed off yet.** Run 18's layout passed 28 of 29 sign-off checks and failed rtl on two dead registers, which the RTL no longer has (commit 2f84d50). Run 20, the clean-checkout build of that RTL, ended its ECO rounds 6.3 ps short of setup at SS, and the rounds now repair to a 15 ps margin (commit c692fd0), from which run 20 is being built again. Record: runs/18_speed_grade.rst (the RTL, flow and sign-off work) and runs/20_release_2_0.rst (the clean-checkout build); notes: doc/release_notes.rst.
+**Release 2.0 is a new layout of the 1.1 function for the 1.2 GHz speed grade (configuration dbf_1200). It is not signed off.** Run 18's layout passed 28 of 29 sign-off checks, setup +21.5 ps at SS among them, and failed rtl on two dead registers, which the RTL no longer has (commit 2f84d50). Run 20, the clean-checkout build of that RTL, routed at -21.4 ps at SS, and its ECO rounds did not close it: each repair routes every wire of the block again, which moved setup by 7 to 32 ps each time (-6.3 ps after two rounds to zero, -16.9 ps after a round to a 15 ps margin), and routing only the touched nets stopped on DRT-1231. The open items are in signoff/pending. Record: runs/18_speed_grade.rst (the RTL, flow and sign-off work) and runs/20_release_2_0.rst (the clean-checkout build); notes: doc/release_notes.rst.
 
 What changed from 1.1, and why:
 
@@ -20,7 +20,9 @@ What changed from 1.1, and why:
 |---|---|
 | Run 18: `signoff run signoff/dbf_1200.toml --record` on the layout of a9d14e6 (RTL before 2f84d50) | `SIGNOFF FAIL dbf_1200: 28 passed; failed: rtl` (u_window.owed_row_ok[2] without a partner, u_tree.apply[9] driving only a scan chain); its figures were not kept |
 | Run 18s: `make spare-eco` on run 18's layout | `PASS frozen` (base layers kept, 0 cells changed, 20 nets rerouted) and `PASS equiv` |
-| Run 20: `make handoff` from a clean checkout of 2f84d50 | ECO round 2: setup -6.3 ps at SS, hold +6.1 ps at FF; the flow stopped |
+| Run 20a: `make handoff` from a clean checkout of 2f84d50 | ECO round 2: setup -6.3 ps at SS, hold +6.1 ps at FF; the flow stopped |
+| Run 20b: the same checkout, ECO rounds to a 15 ps margin (c692fd0) | ECO round 1: setup -16.9 ps after the reroute, three pins 2.4 ps over the data slew |
+| Run 20c: the same checkout, only touched nets routed (72f1452, reverted) | DRT-1231 on an untouched pin in the first round |
 
 ## Status
 
@@ -31,7 +33,7 @@ Figures of release 2.0 come from run 18's sign-off (layout of a9d14e6, the RTL b
 | Period | 833 ps (1.2 GHz grade); 889 ps (1.125 GHz) | 833 ps | 889 ps |
 | Throughput | 1 pixel per cycle (goal 0.999) | 1.0000 on the 1,024 x 40 virus frame at 833 ps | 1.0000 |
 | Latency | 32 cycles | L = 19 (19 to 21 cycles); the last two rows of a frame leave at fixed later cycles (open, see below) | same |
-| Setup, clk at SS with 5% OCV | 27 ps uncertainty | +21.5 ps (run 18); run 20: -6.3 ps after its second ECO round (open) | +17.0 ps at 889 ps |
+| Setup, clk at SS with 5% OCV | 27 ps uncertainty | +21.5 ps (run 18); run 20a: -6.3 ps after its second ECO round, run 20b: -16.9 ps (open) | +17.0 ps at 889 ps |
 | Hold at FF | 8 ps uncertainty | +7.9 ps (run 18); run 20: +6.1 ps | +5.6 ps |
 | Clock-pin slew at TT | 60 ps | 47.2 ps | 40.4 ps |
 | Data slew | 0.9 of a quarter of the period: 187 ps at 833 ps (200 ps at 889 ps) | 0 pins over 187 ps at SS, TT and FF in both modes (worst 161.4 ps at SS), judged by sign-off | Liberty's 320 ps met; 73 nets at SS and 44 at FF over 200 ps |
@@ -59,6 +61,7 @@ What stays open:
 - Timing through the SRAMs, power and IR drop rest on the SRAM's typical-only view, and power counts each SRAM twice (its Liberty power and the requirement's 2.5 mW): conservative estimates.
 - The 1.125 GHz part is the same layout with the 1.x SDC. Every budget of that SDC is at least as long as at 833 ps, so it was not signed off as a run of its own.
 - The releases 1.0 and 1.1 keep their 1.x weaknesses (data slew over 200 ps, no spares); release 2.0 closes both.
+- Release 2.0 is not signed off: setup at SS on the layout of the final RTL (signoff/pending), and the views in views/ are still those of release 1.1, since no layout of the final RTL has been completed.
 - No 'tool:' row is open.
 
 
