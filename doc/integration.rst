@@ -170,6 +170,8 @@ Restrictions
 Figures
 -------
 
+Release 2.0 is not signed off yet, so this table still gives the figures of release 1.0, the layout that release 1.1 changed only by its ECO. Run 18's sign-off of the first 833 ps layout is summarized in the README (Status), and its record is Run 18: the 1.2 GHz speed grade. The ports, pin shapes and port budgets above are those of release 2.0.
+
 Every figure in this table comes from run 15 (``make signoff`` from a clean checkout of commit 11f7d36, release 1.0) unless the row says otherwise. Power and IR drop are estimates, because the SRAM view is typical only and carries no power of its own.
 
 The ECO'd layout of release 1.1 (run 16) has the same outline, pins, bumps and grid. Its setup slack at SS is +17.0 ps, its hold slack at FF +5.6 ps, its port arcs lie within 0.89 ps (SS) and 0.34 ps (FF) of 1.0's, and the clock arrival at the port registers within 0.13 ps. Clock slew, port skew, IR drop and power read as in the table. The other rows were not measured again on it.
