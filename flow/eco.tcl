@@ -72,9 +72,9 @@ global_connect
 # clock gates are timed. repair_design in shift mode stopped here with RSZ-0074 on a
 # net whose incremental global route it could not rebuild (run 12), so the scan enable
 # net's slew is repaired at global route and only checked below.
-# Every edit routes the whole block again, which moved setup by up to 11 ps from the
-# slack that the repair ended on (run 20: +0.6 to -10.5 ps, +1.2 to -6.3 ps), so setup
-# is repaired to a 15 ps margin.
+# Every edit routes the whole block again, which moved setup from the slack that the
+# repair ended on (run 20a: +0.6 to -10.5 ps, +1.2 to -6.3 ps), so setup is repaired to
+# a 15 ps margin. That did not hold either: run 20b went from +15.2 to -16.9 ps.
 repair_design
 repair_timing -setup -setup_margin 15 -repair_tns 100
 repair_timing -hold -hold_margin 0
