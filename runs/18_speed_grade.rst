@@ -55,6 +55,10 @@ Run 18 (commit a9d14e6) routed with no marker, and both ECO rounds made no edit:
 
 The item passed on the synthesized netlist and on the databases of the floorplan, scan swap and global placement stages, and failed from scan stitching on, where only the scan inputs and the chain-end buffers change. Two registers lay behind it. owed_row_ok[2], the centre row's owed flag, is always 1, and synthesis removed it. u_tree.apply[9] drove nothing (the edge unit takes the marker at P8), and synthesis kept it in its module, so stitching put its output into a chain. Both went from the RTL (commit 2f84d50), and the item passed on a stitched database of that RTL. The figures that the run recorded were discarded.
 
+.. image:: dbf_overview.png
+
+Run 18's layout, with the 15 spare groups in red (``make pictures``). runs/dbf_layout.png shows all its routing and runs/dbf_clock_tree.png its clock tree.
+
 Dry metal-only ECO
 ------------------
 

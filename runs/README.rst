@@ -61,4 +61,4 @@ Run  Date        Commit   Stage reached       WNS    TNS  Hold  Overflow  DRC  A
 20c  2026-12-26  72f1452  ECO round 1 (fail)  -      -    -     -         -    -         same checkout, only the 55 touched nets routed among kept wires: DRT-1231 on an untouched pin; reverted
 ===  ==========  =======  ==================  =====  ===  ====  ========  ===  ========  =========================================================================================
 
-Records: 01_trial_placement.rst, 02_ir_floorplan.rst, 03_clock_tree.rst, 04_route.rst, 05_signoff_first_final.rst, 06_signoff_full.rst, 07_eco_first.rst, 08_freeze_route.rst, 09_grid_m6.rst, 10_eco_clock_slew.rst, 11_clock_tree_plan.rst, 12_signoff_pass.rst, 13_deterministic_rebuild.rst, 15_release.rst, 16_eco1.rst, 17_release_1_1.rst, 18_speed_grade.rst, 19_release_rebuilds.rst, 20_release_2_0.rst. The choice of TAPS is in trial_synthesis.rst. dbf_layout.png (all routing), dbf_overview.png (outline, SRAMs, cell area and pin groups) and dbf_clock_tree.png show the layout of run 14; records of earlier runs that embed dbf_layout.png now show run 14 too.
+Records: 01_trial_placement.rst, 02_ir_floorplan.rst, 03_clock_tree.rst, 04_route.rst, 05_signoff_first_final.rst, 06_signoff_full.rst, 07_eco_first.rst, 08_freeze_route.rst, 09_grid_m6.rst, 10_eco_clock_slew.rst, 11_clock_tree_plan.rst, 12_signoff_pass.rst, 13_deterministic_rebuild.rst, 15_release.rst, 16_eco1.rst, 17_release_1_1.rst, 18_speed_grade.rst, 19_release_rebuilds.rst, 20_release_2_0.rst. The choice of TAPS is in trial_synthesis.rst. dbf_layout.png (all routing), dbf_overview.png (outline, SRAMs, cell area, spare groups and pin groups) and dbf_clock_tree.png show the layout of run 18 (commit a9d14e6, not signed off); dbf_eco1.png shows release 1.1's ECO. Records of earlier runs that embed these pictures now show run 18 too.

@@ -2,7 +2,7 @@
 
 Dragonet-DBF is the amplitude-guided joint bilateral depth filter of the headset SoC. It takes 32-bit depth pixels from the time-of-flight engine on an AXI4-Stream slave, filters each one over a 5x5 window (13 taps) with range and amplitude weights from programmable tables, replaces pixels across a depth step by the normalized weighted depth, and sends depth and confidence on a valid-only stream at one pixel per cycle. Four lines sit in eight 256x64 SRAMs. A register ring on its own 100 MHz clock loads the tables and runs March C- BIST. The block is built in ASAP7 in an L-shaped outline. Release 2.0 runs clk at 833 ps (1.2 GHz), and the same layout serves the 1.125 GHz (889 ps) part with the 1.x SDC.
 
-![Layout of dbf, release 2.0: L outline, eight SRAMs, standard-cell area, spare cells and pin groups](runs/dbf_overview.png)
+![Layout of dbf at 833 ps (run 18, commit a9d14e6, not signed off): L outline, eight SRAMs, standard-cell area, the 15 spare groups in red, pin groups](runs/dbf_overview.png)
 
 ## Release 2.0
 
