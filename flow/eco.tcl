@@ -22,6 +22,21 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set before [eco_cells $block]
 set nets_before [eco_nets $block]
 
+# Every signal wire is taken off its net for the repairs and put back after them. The
+# timing comes from the extraction read above, not from the wires, and the incremental
+# global route drops the wire of every net that a repair marks, even where the repair
+# only swapped a cell for its threshold-voltage twin, whose pins are the same (seen on
+# run 20's routed database: 19 swaps, 56 nets left without a wire).
+set held {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    $wire detach
+    dict set held [$net getName] $wire
+  }
+}
+
 global_route -start_incremental
 
 # CLOCK PIN SLEW
@@ -72,11 +87,18 @@ global_connect
 # clock gates are timed. repair_design in shift mode stopped here with RSZ-0074 on a
 # net whose incremental global route it could not rebuild (run 12), so the scan enable
 # net's slew is repaired at global route and only checked below.
-# Every edit routes the whole block again, which moved setup from the slack that the
-# repair ended on (run 20a: +0.6 to -10.5 ps, +1.2 to -6.3 ps), so setup is repaired to
-# a 15 ps margin. That did not hold either: run 20b went from +15.2 to -16.9 ps.
+# Setup is repaired first by threshold-voltage swaps alone, which keep every wire, so the
+# slack that the repair ends on is the slack of the routed block. Any other edit routes
+# the whole block again (see REROUTED NETS), and that moved setup from the slack that
+# the repair ended on by 7 to 32 ps either way (runs 20a and 20b: +0.6 to -10.5, +1.2 to
+# -6.3, +15.2 to -16.9 ps); the other moves are therefore used only where the swaps leave
+# a miss. The margin of 15 ps covers the difference between this extraction and
+# sign-off's.
 repair_design
-repair_timing -setup -setup_margin 15 -repair_tns 100
+repair_timing -setup -setup_margin 15 -repair_tns 100 -sequence vt_swap
+if {[sta::worst_slack -max] < 0} {
+  repair_timing -setup -setup_margin 15 -repair_tns 100
+}
 repair_timing -hold -hold_margin 0
 source constraints/shift.sdc
 unset_case_analysis [get_ports {scan_en test_mode}]
@@ -88,7 +110,8 @@ set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] ne "PLACED"} continue
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+  if {[dict exists $before $name] && [eco_vt_family [lindex [dict get $before $name] 0]] eq \
+      [eco_vt_family [[$inst getMaster] getName]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -99,34 +122,34 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-set changed [eco_changed_cells $block $before]
+set swaps [eco_vt_swaps $block $before]
+set changed {}
+foreach inst [eco_changed_cells $block $before] {
+  if {$inst ni $swaps} { lappend changed $inst }
+}
 set changed_nets [eco_changed_nets $block $nets_before]
 
-# REROUTED NETS
-# On this block the router's incremental mode stopped with DRT-1231 on pins of untouched
-# nets, first next to the new cells and then, with those nets routed again too, on a scan
-# enable pin (runs 07 and 08). Once anything has changed, every signal wire is therefore
-# routed again along the guides that the global route keeps. A repair can change a net's
-# pins without changing any cell (a pin swap, or a buffer removed and put back by the
-# same name), and the global route then drops that net's wire: a change of pins counts
-# as a change too.
-set rerouted 0
-if {[llength $changed] > 0 || [llength $changed_nets] > 0} {
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr rerouted
-    }
+# The held wires go back on their nets; the wire of a net that the repair removed goes.
+dict for {name wire} $held {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy $wire
+  } else {
+    $wire attach $net
   }
 }
-global_route -end_incremental
 
-# Any net left without its wire, by the repair or by the incremental global route, sends
-# the round to the detailed router as well.
+# REROUTED NETS
+# Threshold-voltage swaps need no routing. On this block the router's incremental mode
+# stopped with DRT-1231 on pins of untouched nets, first next to the new cells and then,
+# with those nets routed again too, on a scan enable pin (runs 07, 08 and 20c). Once
+# anything else has changed, every signal wire is therefore routed again along the
+# guides that the global route keeps. A repair can change a net's pins without changing
+# any cell (a pin swap, or a buffer removed and put back by the same name): a change of
+# pins counts as a change too, and so does a net left without a wire.
 set unwired [eco_unwired_nets $block]
-if {[llength $unwired] > 0 && $rerouted == 0} {
+set rerouted 0
+if {[llength $changed] > 0 || [llength $changed_nets] > 0 || [llength $unwired] > 0} {
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
@@ -135,9 +158,10 @@ if {[llength $unwired] > 0 && $rerouted == 0} {
     }
     incr rerouted
   }
+  global_route -end_incremental
 }
-puts "eco: round $round, [llength $changed] cells changed, [llength $changed_nets] nets with changed pins,\
-  [llength $unwired] nets without a wire, $rerouted nets routed again"
+puts "eco: round $round, [llength $swaps] threshold-voltage swaps, [llength $changed] other cells changed,\
+  [llength $changed_nets] nets with changed pins, [llength $unwired] nets without a wire, $rerouted nets routed again"
 
 # ROUTE
 set drc_report $build_dir/reports/${result}_drc.rpt

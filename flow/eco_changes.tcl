@@ -66,3 +66,27 @@ proc eco_unwired_nets {block} {
   }
   return $unwired
 }
+
+# A cell whose master changed only in its threshold-voltage flavour (the _R, _L and _SL
+# masters of one cell differ only in their implant layers, so every pin shape is the
+# same) at the same place and orientation keeps every wire as it is.
+proc eco_vt_family {master_name} {
+  regsub {_(R|L|SL)$} $master_name {} family
+  return $family
+}
+
+proc eco_vt_swaps {block before} {
+  set swaps {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} continue
+    lassign [dict get $before $name] master x y orient
+    set now_master [[$inst getMaster] getName]
+    if {$now_master eq $master} continue
+    if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} continue
+    if {[eco_vt_family $now_master] eq [eco_vt_family $master]} {
+      lappend swaps $inst
+    }
+  }
+  return $swaps
+}
