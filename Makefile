@@ -94,7 +94,8 @@ eco2: eco
 	  ECO_ROUND=2 $(STAGE) 6_2_eco $(BUILD)/6_2_eco_route.odb $(OPENROAD) flow/eco.tcl
 
 # A pin swap that changes no cell and a destroyed wire, on the routed database, must each
-# be found by what the ECO rounds use to decide to route again (tests/cases/eco_swap_pins.tcl).
+# be found by what the ECO rounds use to decide to route again, and a threshold-voltage
+# swap told from a change of drive strength (tests/cases/eco_swap_pins.tcl).
 .PHONY: eco-changes-check eco-changes-check-fails
 
 eco-changes-check:
@@ -106,6 +107,10 @@ eco-changes-check-fails:
 	  > $(BUILD)/reports/eco_changes_fails.log 2>&1; test $$? -eq 1
 	grep -q '^eco changes case: .* 0 cells changed, nets changed: $$' $(BUILD)/reports/eco_changes_fails.log
 	grep -q '^eco changes case: FAIL$$' $(BUILD)/reports/eco_changes_fails.log
+	ECO_CASE_DB=$(BUILD)/5_route.odb ECO_CASE_SIZE_AS_SWAP=1 $(OPENROAD) tests/cases/eco_swap_pins.tcl \
+	  > $(BUILD)/reports/eco_changes_size_fails.log 2>&1; test $$? -eq 1
+	grep -q '^eco changes case: .* (width changed: 1): swaps: [^ ]*$$' $(BUILD)/reports/eco_changes_size_fails.log
+	grep -q '^eco changes case: FAIL$$' $(BUILD)/reports/eco_changes_size_fails.log
 
 # DRY METAL-ONLY ECO
 # One spare buffer connected into a net of the final layout and routed, judged by the

@@ -45,7 +45,7 @@ Sign-off is the ``signoff`` command. These project scripts cover what it does no
 - scripts/handoff_sdc_check.tcl and .py: time every port of the flat netlist with its SPEF once under the sign-off SDC and once under each plain SDC view, and require equal slacks within 0.01 ps. ``make handoff-sdc-check-fails`` shows it failing on a view with one budget moved by 0.05 ps and on a view that still sources the sign-off environment.
 - scripts/pin_access.tcl: routes a buffer outside the block to every signal pin of the LEF abstract with the detailed router, and requires no DRC marker, no open net and no wire through an obstruction. ``make handoff-pin-access-fails`` shows it failing on a LEF with one pin enclosed.
 - scripts/pin_compare.py: every pin of the LEF abstract against release 1.1's (read from its release commit), shapes, layer, direction and use. ``make pin-compare-fails`` shows it failing on ring_out_valid moved onto the notch edge, and on that pin alone.
-- tests/cases/eco_swap_pins.tcl (``make eco-changes-check``): on the routed database, a pin swap that changes no cell must show as two nets with changed pins, and a destroyed wire as one unwired net, which is what the ECO rounds use to decide to route again. The case fails on any other outcome.
+- tests/cases/eco_swap_pins.tcl (``make eco-changes-check``): on the routed database, a pin swap that changes no cell must show as two nets with changed pins, and a destroyed wire as one unwired net, which is what the ECO rounds use to decide to route again; an inverter swapped for its SLVT twin must show as the one threshold-voltage swap, which keeps its wires, and an inverter sized from x1 to x2 (another width) must not. The case fails on any other outcome. ``make eco-changes-check-fails`` shows it failing when the nets are judged by their cells alone, and when the sized inverter is expected among the swaps.
 - scripts/clock_report.tcl: insertion delay and skew of each clock by mode and corner on the final layout. It judges nothing, and fails only when it cannot read a report.
 - tests/test_model.py: property and hand-computed checks of the reference model.
 
