@@ -21,6 +21,28 @@ dbf,setup_slack_ns,0.01857
 dbf,synth_cells,47479
 dbf,timed_endpoints,29144
 dbf,wire_length_um,268400
+dbf_1200,bench_cycles,43891
+dbf_1200,bench_pixels_per_cycle,1
+dbf_1200,bench_pixels_per_cycle_equal,1
+dbf_1200,bench_pixels_per_cycle_late,0.9955
+dbf_1200,bench_pixels_per_cycle_narrower,0.96
+dbf_1200,bench_pixels_per_cycle_narrower_far,0.8193
+dbf_1200,bench_pixels_per_cycle_wider,1
+dbf_1200,bench_workload_end_ns,36521.8
+dbf_1200,bench_workload_start_ns,679.062
+dbf_1200,cell_area_um2,6967.61
+dbf_1200,core_area_um2,28069.3
+dbf_1200,die_area_um2,28836.9
+dbf_1200,excepted_endpoints,3160
+dbf_1200,exceptions,20
+dbf_1200,hold_slack_ns,0.006091
+dbf_1200,max_delays_ns,0.833
+dbf_1200,period_ns,0.833
+dbf_1200,power_mw,81.5334
+dbf_1200,setup_slack_ns,0.015157
+dbf_1200,synth_cells,46105
+dbf_1200,timed_endpoints,30006
+dbf_1200,wire_length_um,364235
 dbf_eco1,bench_cycles,43840
 dbf_eco1,bench_pixels_per_cycle,1
 dbf_eco1,bench_pixels_per_cycle_equal,1
