@@ -92,9 +92,34 @@ puts "spare eco: [llength $changed_cells] cells changed, nets routed again: [lma
 global_route -end_incremental
 
 # ROUTE
+# The router can stop with DRT-1231 (a pin without an access point) on a pin of a net
+# that the ECO did not touch: on release 2.0's layout it stopped so on
+# u_axis_in/guard_width[1]/D in its third pass (run 21s), as the ECO rounds did on other
+# layouts (runs 07, 08 and 20c). The wire of each net so named is destroyed too, and
+# the route runs again, up to four times; those nets count among the rerouted ones.
 set drc_report $eco_dir/reports/spare_eco_drc.rpt
-file delete $drc_report
-detailed_route -output_drc $drc_report -verbose 1
+for {set attempt 1} {1} {incr attempt} {
+  file delete $drc_report
+  if {![catch {tee -variable route_log {detailed_route -output_drc $drc_report -verbose 1}} route_error]} {
+    break
+  }
+  set named [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
+  if {$attempt >= 4 || [llength $named] == 0} {
+    error "spare eco: detailed route failed in attempt $attempt: $route_error"
+  }
+  foreach {line pin} $named {
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+      error "spare eco: no instance for the pin $pin that DRT-1231 names"
+    }
+    set access_net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+    if {[$access_net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$access_net getWire]
+    }
+    puts "spare eco: attempt $attempt stopped on DRT-1231 at $pin, wire of [$access_net getName] destroyed"
+  }
+}
 if {![design_is_routed -verbose]} {
   error "spare eco: unrouted nets left"
 }
