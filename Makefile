@@ -120,8 +120,14 @@ SPARE_ECO := build/dbf_1200_spare_eco
 .PHONY: spare-eco
 
 spare-eco: finish
-	@BUILD_DIR=$(BUILD) SPARE_ECO_DIR=$(SPARE_ECO) STAGE_INPUTS="$(BUILD)/final.odb constraints/func.sdc $(SETUP) flow/eco_changes.tcl flow/spare_eco.tcl" \
-	  $(STAGE) spare_eco $(SPARE_ECO)/final.odb $(OPENROAD) flow/spare_eco.tcl
+	@rm -f $(SPARE_ECO)/access_nets.txt; ok=0; \
+	for attempt in 1 2 3 4; do \
+	  if BUILD_DIR=$(BUILD) SPARE_ECO_DIR=$(SPARE_ECO) SPARE_ECO_ACCESS_NETS=$(SPARE_ECO)/access_nets.txt \
+	    STAGE_INPUTS="$(BUILD)/final.odb constraints/func.sdc $(SETUP) flow/eco_changes.tcl flow/spare_eco.tcl" \
+	    $(STAGE) spare_eco $(SPARE_ECO)/final.odb $(OPENROAD) flow/spare_eco.tcl; then ok=1; break; fi; \
+	  test -s $(SPARE_ECO)/access_nets.txt || exit 1; \
+	  echo "spare-eco: attempt $$attempt stopped on DRT-1231, again with the nets of $(SPARE_ECO)/access_nets.txt"; \
+	done; test $$ok = 1
 	signoff run signoff/dbf_1200_spare_eco.toml --only frozen,equiv -j $(THREADS) --out build/signoff/dbf_1200_spare_eco
 
 # FINISHING

@@ -89,24 +89,42 @@ foreach changed $changed_nets {
   }
 }
 puts "spare eco: [llength $changed_cells] cells changed, nets routed again: [lmap changed $changed_nets { $changed getName }]"
+
+# Nets whose pins an earlier attempt's router could not reach (see ROUTE).
+set access_file $::env(SPARE_ECO_ACCESS_NETS)
+set access_nets {}
+if {[file exists $access_file]} {
+  set access_nets [lsort -unique [split [string trim [exec cat $access_file]] "\n"]]
+}
+foreach name $access_nets {
+  set access_net [$block findNet $name]
+  if {$access_net eq "NULL"} {
+    error "spare eco: no net $name of $access_file"
+  }
+  if {[$access_net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$access_net getWire]
+  }
+}
+puts "spare eco: nets routed again for pin access: $access_nets"
 global_route -end_incremental
 
 # ROUTE
 # The router can stop with DRT-1231 (a pin without an access point) on a pin of a net
 # that the ECO did not touch: on release 2.0's layout it stopped so on
-# u_axis_in/guard_width[1]/D in its third pass (run 21s), as the ECO rounds did on other
-# layouts (runs 07, 08 and 20c). The wire of each net so named is destroyed too, and
-# the route runs again, up to four times; those nets count among the rerouted ones.
+# u_axis_in/guard_width[1]/D in its third pass, as the ECO rounds did on other layouts
+# (runs 07, 08 and 20c). The stage then adds each net so named to the file that
+# SPARE_ECO_ACCESS_NETS names and fails, and the next attempt (make spare-eco makes up
+# to four) destroys those nets' wires too, from a fresh session. A second route in the
+# session that the error stopped left 33 spacing markers between clock trunks and the
+# supply rails (run 21s, first try).
 set drc_report $eco_dir/reports/spare_eco_drc.rpt
-for {set attempt 1} {1} {incr attempt} {
-  file delete $drc_report
-  if {![catch {tee -variable route_log {detailed_route -output_drc $drc_report -verbose 1}} route_error]} {
-    break
-  }
+file delete $drc_report
+if {[catch {tee -variable route_log [list detailed_route -output_drc $drc_report -verbose 1]} route_error]} {
   set named [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
-  if {$attempt >= 4 || [llength $named] == 0} {
-    error "spare eco: detailed route failed in attempt $attempt: $route_error"
+  if {[llength $named] == 0} {
+    error "spare eco: detailed route failed: $route_error"
   }
+  set file [open $access_file a]
   foreach {line pin} $named {
     set split [string last / $pin]
     set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
@@ -114,11 +132,11 @@ for {set attempt 1} {1} {incr attempt} {
       error "spare eco: no instance for the pin $pin that DRT-1231 names"
     }
     set access_net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-    if {[$access_net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$access_net getWire]
-    }
-    puts "spare eco: attempt $attempt stopped on DRT-1231 at $pin, wire of [$access_net getName] destroyed"
+    puts $file [$access_net getName]
+    puts "spare eco: DRT-1231 at $pin, [$access_net getName] is routed again in the next attempt"
   }
+  close $file
+  error "spare eco: DRT-1231, nets for the next attempt in $access_file"
 }
 if {![design_is_routed -verbose]} {
   error "spare eco: unrouted nets left"
