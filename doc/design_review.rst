@@ -152,24 +152,24 @@ The work order of release 2.0 was reviewed against the requirements, the 1.x sig
      - Stopping RTL changes at a placed slack within about 3% of 833 ps means about -25 ps placed. The flow lost 14 to 29 ps from placement to sign-off in 1.x (run 11: +35.1 ps placed, +16.4 after the tree, +18.6 at sign-off), so sign-off would land near -40 ps with the RTL already frozen.
      - high
      - RTL changes go on until placed timing at SS is at least +20 ps, and at least 0 after the tree, before the RTL is frozen again.
-     - placed and post-tree timing at 833 ps recorded before the freeze (runs 18a to 18c)
+     - placed and post-tree timing at 833 ps recorded before the freeze (runs 18a to 18t), and on the final RTL (run 20: +21.3 ps placed, +17.4 ps after the tree); sign-off setup +15.2 ps (run 21)
    * - R2-2
      - Register-to-register slack at 833 ps is the slack at 889 ps less 56 ps, so 45 to 150 endpoints miss, and the divider group passes. Replicating u_ctrl/u_sync_commit/sync_out would make its first stage feed two flops, which the crossings check rejects and which can resolve a changing request in two cycles. Registering the take moves a commit by a frame, which the ports show.
      - high
      - RTL changes for the head select and range shift groups, and for any group that a placed report shows short. No synchronizer stage is replicated or moved, and no take changes its cycle.
-     - crossings check and the locked bench at 833 ps (run 18)
+     - crossings check and the locked bench at 833 ps (runs 18 and 21)
    * - R2-3
      - Percentage port budgets follow each port's own clock. scan_in[7] and scan_out[7] are timed against ring_clk in func mode, so their budgets become 4,050 and 4,950 ps, which the 360 and 440 ps of the 1.x SDC fail. max_delay_ns = 0.833 also caps the 889 ps set_max_delay lines of shift mode.
      - medium
      - The SDCs set the ring-clocked scan ports at 4,050 and 4,950 ps in func mode and every set_max_delay at 833 ps.
-     - sign-off sdc check in func and shift (run 18), and the early check in CI
+     - sign-off sdc check in func and shift (runs 18 and 21), and the early check in CI
    * - R2-4
      - The data slew limit is 0.9 of a quarter of the period: 187 ps at 833 ps, so a net at 195 ps passes a 200 ps check and breaks the rule. With the limit outside the SDC the flow repairs only to the Liberty's 320 ps, which left 73 nets above 200 ps in 1.0.
      - medium
      - 187 ps by set_max_transition in both SDCs. The flow repairs to it and sign-off judges it, with no own every-net check.
-     - sign-off electrical check at SS and FF in both modes (run 18)
+     - sign-off electrical check at SS, TT and FF in both modes (runs 18 and 21: no pin over 187 ps)
    * - R2-5
      - The L core is 22,873 um2, 229 um2 a point of utilization, and 1.0 placed at 53.2% against the 52% to 54% band. Spares at 1% of cells, the RTL copies and heavier repair at 833 ps would put placed utilization at 54.0% to 54.3%.
      - medium
      - Spares at about 0.5% of cells, and an area budget that counts them, checked at the first placement. A grade that cannot fit is listed with its figure and cause.
-     - own floorplan check on the placed and routed databases (runs 18a to 18)
+     - own floorplan check on the placed and routed databases (runs 18a to 18, and 21: 53.2% placed, 55.5% routed with the spares)

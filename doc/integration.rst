@@ -3,7 +3,7 @@ Integration notes
 
 Dragonet-DBF goes into the headset SoC as one hard block. It is an L-shaped macro in ASAP7 with its own power grid up to M9, fed from the bump array above it. The chip connects it through the pixel stream from the time-of-flight engine, the valid-only stream to the registration block, the register ring, two resets and the scan ports. Ports, packets and registers are in the Dragonet-DBF interface note, and behaviour in the Dragonet-DBF specification.
 
-Every figure that comes from layout or simulation is collected in the table under Figures at the end. All of them come from run 15, the clean-checkout build and sign-off of release 1.0, whose record is Run 15: release 1.0. Rules and sizes that the specification derives are quoted without a run.
+Every figure that comes from layout or simulation is collected in the table under Figures at the end. All of them come from run 21, the layout of release 2.0 and its sign-off, whose record is Run 21: release 2.0 signed off. Rules and sizes that the specification derives are quoted without a run.
 
 Hand-off views
 --------------
@@ -170,11 +170,7 @@ Restrictions
 Figures
 -------
 
-Release 2.0 is not signed off yet, so this table still gives the figures of release 1.0, the layout that release 1.1 changed only by its ECO. Run 18's sign-off of the first 833 ps layout is summarized in the README (Status), and its record is Run 18: the 1.2 GHz speed grade. The ports, pin shapes and port budgets above are those of release 2.0.
-
-Every figure in this table comes from run 15 (``make signoff`` from a clean checkout of commit 11f7d36, release 1.0) unless the row says otherwise. Power and IR drop are estimates, because the SRAM view is typical only and carries no power of its own.
-
-The ECO'd layout of release 1.1 (run 16) has the same outline, pins, bumps and grid. Its setup slack at SS is +17.0 ps, its hold slack at FF +5.6 ps, its port arcs lie within 0.89 ps (SS) and 0.34 ps (FF) of 1.0's, and the clock arrival at the port registers within 0.13 ps. Clock slew, port skew, IR drop and power read as in the table. The other rows were not measured again on it.
+Every figure in this table comes from run 21 (release 2.0: the layout of commit f2080c9, whose ``make signoff`` from a clean checkout is run 21c and whose release run is run 21r; record Run 21: release 2.0 signed off) unless the row says otherwise. Power and IR drop are conservative estimates, for the reason given under Hand-off views, and paths through the SRAMs rest on the SRAM's typical view. Releases 1.0 and 1.1 keep their own figures at their release commits (run 15 for 1.0; run 16 for 1.1).
 
 .. list-table::
    :header-rows: 1
@@ -184,80 +180,80 @@ The ECO'd layout of release 1.1 (run 16) has the same outline, pins, bumps and g
      - Value
      - Source
    * - Sign-off
-     - SIGNOFF PASS, 29 checks, nothing pending; the release run (``--release``) passes too
-     - runs 15 and 15r
+     - SIGNOFF PASS, 29 checks, nothing pending (``--record`` run 21 and ``make signoff`` run 21c); the release run (``--release``) passes too
+     - runs 21, 21c and 21r
    * - West pins (clk to s_axis_tdata[31]), pin centres
      - x = 0, y from 78.78 to 89.87 um
-     - run 15 layout (views/dbf_pins.txt)
+     - views/dbf_pins.txt (equal to release 1.1's, ``make pin-compare``)
    * - South pins, m_axis
      - y = 0, x from 86.46 to 106.81 um
-     - run 15 layout
+     - views/dbf_pins.txt
    * - South pins, scan and test
      - y = 0, x from 118.72 to 139.02 um
-     - run 15 layout
+     - views/dbf_pins.txt
    * - North pins, ring
      - y = 134.25 um, x from 98.36 to 127.50 um
-     - run 15 layout
+     - views/dbf_pins.txt
    * - Setup slack, clk at SS
-     - +18.6 ps
-     - run 15
+     - +15.2 ps at 833 ps
+     - run 21
    * - Hold slack at FF
-     - +5.7 ps in func and shift
-     - run 15
+     - +6.1 ps in func and shift
+     - run 21
    * - Clock insertion delay, clk (mean at registers)
-     - 300 ps at SS, 228 ps at TT, 186 ps at FF
-     - run 15, ``make clock-report``
+     - 302 ps at SS, 230 ps at TT, 189 ps at FF
+     - run 21, ``make clock-report``
    * - Clock insertion delay, ring_clk (mean at registers)
-     - 205 ps at SS, 154 ps at TT, 125 ps at FF
-     - run 15, ``make clock-report``
+     - 236 ps at SS, 181 ps at TT, 150 ps at FF
+     - run 21, ``make clock-report``
    * - Port skew, clk at SS
-     - 18.4 ps (limit 44.45 ps)
-     - run 15
+     - 32.3 ps (limit 41.65 ps)
+     - run 21
    * - Clock slew at TT
-     - 40.4 ps (limit 60 ps)
-     - run 15
+     - 45.1 ps (limit 60 ps)
+     - run 21
+   * - Data slew
+     - 0 pins over 187 ps in either mode at SS, TT and FF; worst 178.9 ps (FF)
+     - run 21
    * - Slack left at the port budgets, SS
-     - s_axis inputs +130 ps, s_axis_tready +352 ps, m_axis +219 ps, ring inputs +4,214 ps, ring outputs +4,867 ps
-     - run 15, ``make handoff-check`` (flat side)
+     - s_axis inputs +42.9 ps, s_axis_tready +335 ps, m_axis +152 ps, scan_out +131 ps, ring inputs +4,113 ps, ring outputs +4,712 ps
+     - run 21, ``make handoff-check`` (flat side)
    * - Input hold slack at FF, 0 ps outside
-     - +7.2 ps (scan_in), +16.1 ps (s_axis_tdata), +42.8 ps (ring inputs)
-     - run 15, ``make handoff-check`` (flat side)
+     - +16.1 ps (scan_in), +20.6 ps (s_axis inputs), +39.3 ps (ring inputs)
+     - run 21, ``make handoff-check`` (flat side)
    * - Port slacks from the views against the flat run
      - within 0.49 ps at SS and 0.40 ps at FF (tolerance 5 ps)
-     - run 15, ``make handoff-check``
+     - run 21, ``make handoff-check``
    * - Wire capacitance at SS and FF
-     - 43.67 pF at both, one set of RC rules for every corner
-     - run 15
+     - 63.02 pF at both, one set of RC rules for every corner
+     - run 21
    * - M9 straps under the landings
      - 1.6 um wide, VDD and VSS alternating every 2.7 um, two to four pieces per landing
-     - run 15 layout
+     - run 15 layout; the grid stage has not changed since
    * - Ideal sources in the IR run
      - 51 points on VDD, 61 on VSS
-     - run 15
-   * - Power, virus workload at TT (0.70 V)
-     - 74.3 mW, about 106 mA per rail (estimate)
-     - run 15
+     - run 21
+   * - Power, virus workload at 833 ps, TT (0.70 V)
+     - 81.5 mW, of which the eight SRAMs 46.9 mW; about 116 mA per rail (estimate)
+     - run 21
    * - Static IR drop at virus power (limit 2.4%)
-     - VDD 1.67% (11.7 mV), VSS 1.68% (11.8 mV) (estimate)
-     - run 15
+     - VDD 1.83% (12.8 mV), VSS 1.79% (12.5 mV) (estimate)
+     - run 21
    * - Block drop at 1.25 times virus power
-     - VDD 2.08% (14.6 mV), VSS 2.10% (14.7 mV) (estimate)
-     - run 15, scaled
+     - VDD 2.29% (16.0 mV), VSS 2.24% (15.6 mV) (estimate)
+     - run 21, scaled
    * - Chip's share of the 3% at 1.25 times virus power
-     - VDD 0.92% (6.4 mV), VSS 0.90% (6.3 mV) (estimate)
-     - run 15, scaled
+     - VDD 0.71% (5.0 mV), VSS 0.76% (5.4 mV) (estimate)
+     - run 21, scaled
    * - Scan chains
-     - 844 cells in chain 0, 845 in each of chains 1 to 6, 761 in chain 7 (ring_clk). scan_out is inverted on chains 1 to 7.
-     - run 15
+     - 851 cells in chains 0, 2 and 4, 852 in chains 1, 3, 5 and 6, 761 in chain 7 (ring_clk). scan_out is inverted on chains 0, 2, 4 and 7. The 15 spare scan flops are in no chain.
+     - run 21
    * - Scan shift on the final netlist
-     - all eight chains pass, 1,869 cycles at 10 ns
-     - run 15, ``make own-checks``
+     - all eight chains pass, 1,876 cycles at 10 ns
+     - run 21, ``make own-checks``
    * - Throughput, 1,024 x 40 virus frame
-     - 1.0000 pixel per cycle
-     - run 15 bench
+     - 1.0000 pixel per cycle at 833 ps
+     - run 21 bench
    * - Latency L
      - 19 cycles, every output cycle checked on the final netlist
-     - specification, run 15 gate-level runs
-   * - BIST stop, START during 64-wide frames
-     - 2,714 cycles from the take
-     - run 15 gate-level ``test=bist``
+     - specification, run 21 gate-level runs

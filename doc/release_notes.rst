@@ -4,7 +4,7 @@ Release notes
 Release 2.0
 -----------
 
-Release 2.0 of Dragonet-DBF is a new layout of the 1.1 function for the 1.2 GHz speed grade (clk at 833 ps, configuration dbf_1200), not yet signed off. It has the outline, the pins and the pin order of 1.1, so one layout serves both the 1.125 GHz part, with the 1.x SDC, and the faster bin. The ports see exactly what they see on 1.1, cycle for cycle, which the locked bench of 1.1 holds at 833 ps.
+Release 2.0 of Dragonet-DBF is a new layout of the 1.1 function for the 1.2 GHz speed grade (clk at 833 ps, configuration dbf_1200), built by the flow of commit f2080c9 and signed off. It has the outline, the pins and the pin order of 1.1, so one layout serves both the 1.125 GHz part, with the 1.x SDC, and the faster bin. The ports see exactly what they see on 1.1, cycle for cycle, which the locked bench of 1.1 holds at 833 ps.
 
 Timing at 833 ps
 ~~~~~~~~~~~~~~~~
@@ -16,7 +16,7 @@ At 833 ps the 1.x layout's register-to-register slack is its slack at 889 ps les
 - both amplitude tables are looked up at once, and the take from the commit synchronizer picks the result, so the commit is taken in the same cycle as before;
 - the line buffer's prefetch entries select their data by the write match, and the late pop only closes the clock gate.
 
-Placed setup at SS reached +47.4 ps and +30.2 ps after the tree before the RTL was frozen again (runs 18a to 18t). The flow repairs setup at placement to a 20 ps margin, and again at global route after the hold and shift repairs. Each constant pin has a tie cell of its own, because one tie cell on the 64 constant SRAM write-data pins broke the data slew.
+Placed setup at SS reached +47.4 ps and +30.2 ps after the tree before the RTL was frozen again (runs 18a to 18t). On the final RTL (commit 2f84d50, without two dead registers that failed sign-off's rtl check on run 18) it was +21.3 ps placed and +17.4 ps after the tree (run 20). The flow repairs setup at placement to a 20 ps margin, and again at global route after the hold and shift repairs. Each constant pin has a tie cell of its own, because one tie cell on the 64 constant SRAM write-data pins broke the data slew.
 
 Constraints
 ~~~~~~~~~~~
@@ -28,19 +28,30 @@ Constraints
 Spare cells
 ~~~~~~~~~~~
 
-The base carries 240 spare cells for metal-only ECOs in 15 groups of 16: three INVx1, two each of BUFx2 and AND2x2, one each of NAND2x1, NOR2x1, AO21x1, OA21x2, AOI21x1, AND3x1, OR2x2 and OA211x2, and one SDFHx1 scan flop, the kinds that eco1 needed. Each group's inputs are tied low by its own TIELO and its outputs are open. Six groups sit at the control, ring and input-stage logic and nine evenly over the cells (doc/spec.rst, Spare cells). They take 24.5 um2 with their ties. A dry metal-only ECO (``make spare-eco``, run 18s) connects one spare buffer into a ring net, routes only the changed nets and passes sign-off's frozen check with the base layers kept, and its equivalence check.
+The base carries 240 spare cells for metal-only ECOs in 15 groups of 16: three INVx1, two each of BUFx2 and AND2x2, one each of NAND2x1, NOR2x1, AO21x1, OA21x2, AOI21x1, AND3x1, OR2x2 and OA211x2, and one SDFHx1 scan flop, the kinds that eco1 needed. Each group's inputs are tied low by its own TIELO and its outputs are open. Six groups sit at the control, ring and input-stage logic and nine evenly over the cells (doc/spec.rst, Spare cells). They take 24.5 um2 with their ties. A dry metal-only ECO (``make spare-eco``, runs 18s and 21s) connects one spare buffer into a ring net, routes only the changed nets and passes sign-off's frozen check with the base layers kept, and its equivalence check. On the release layout the router stopped once with DRT-1231 on a pin of an untouched net, and the stage routes such a net again in a second attempt.
+
+Closure on the routed block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The routed extraction of the final RTL read -21.4 ps at SS. An ECO round that changes a cell's footprint or a net's pins routes every wire of the block again, and that moved setup by 7 to 32 ps from the slack that the repair ended on (runs 20a and 20b); routing only the touched nets stopped on DRT-1231 (run 20c). The rounds now repair setup first by swapping cells for their twins of another threshold voltage, whose outline and pins are the same, and keep every wire: 19 swaps took setup at SS to +15.2 ps, with hold at FF +6.1 ps and nothing routed again (run 21). Footprint changes and a reroute stay as the fallback where swaps leave a miss.
 
 Verdicts
 ~~~~~~~~
 
-Run 18, the sign-off of the first complete layout at 833 ps (commit a9d14e6), passed 28 of 29 checks and failed rtl on two registers that the RTL no longer has (commit 2f84d50). Run 20, the build of that RTL from a clean checkout, ended its second ECO round 6.3 ps short of setup at SS. With the rounds repairing to a 15 ps margin (commit c692fd0) the first round's reroute of every wire left -16.9 ps, and routing only the touched nets stopped on DRT-1231 (runs/20_release_2_0.rst). Releases 1.0 and 1.1 rebuilt from their release commits pass as they did (run 19).
+- Run 21, ``signoff run signoff/dbf_1200.toml --record`` on the layout of f2080c9: ``SIGNOFF PASS dbf_1200: 29 passed; not applicable: frozen, antenna, levels, faults, record``.
+- Run 21c, ``make signoff`` from a clean checkout: ``SIGNOFF PASS dbf_1200: 29 passed; not applicable: lock, frozen, antenna, levels, faults``, every view rebuilt equal, the own checks passing.
+- Run 21r, ``signoff run signoff/dbf_1200.toml --release`` on run 21c's layout: ``SIGNOFF PASS dbf_1200: 30 passed; not applicable: frozen, antenna, levels, faults``, with the lock compared and nothing pending.
+- Run 21s, the dry metal-only ECO on the release layout: frozen (base layers kept) and equiv pass, 0 router markers, 23 nets rerouted; the router's DRT-1231 on an untouched pin needed a second attempt with that net routed again.
+- Releases 1.0 and 1.1 rebuilt from their release commits pass as they did (run 19).
+
+Figures (run 21): setup +15.2 ps at SS, hold +6.1 ps at FF, data slew at most 178.9 ps (limit 187), clock-pin slew 45.1 ps at TT, port skew 32.3 ps of 41.65 (clk), SLVT 23.5% of 49,959 cells, 240 spare cells, utilization 55.5% routed, 81.5 mW at the virus workload and IR drop 1.83% VDD and 1.79% VSS (both conservative estimates). The views in views/ come from this layout; the LEF and the pin order equal release 1.1's.
 
 What stays open
 ~~~~~~~~~~~~~~~
 
-- Release 2.0 is not signed off: the ECO rounds do not close setup at SS on the layout of the final RTL, and views/ still holds the views of release 1.1 (signoff/pending).
 - The latency of the last two rows of a frame, the three mutant survivors of 1.x and the SRAM estimates stand as in release 1.1.
 - Power and IR drop are conservative estimates: each SRAM counts its Liberty power and the requirement's 2.5 mW.
+- The 1.125 GHz part takes the 1.x SDC on this layout and is not signed off as a run of its own (doc/spec.rst).
 
 Release 1.1
 -----------

@@ -305,7 +305,7 @@ Outline and utilization
 
 The block is an L: a bounding box 1.6 times as wide as it is tall, with the north-east corner (40% of the width, 45% of the height) left to the sensor-interface receiver. The L therefore covers 1 - 0.40 x 0.45 = 0.82 of the box. Utilization is 53% of the L, counting cells, taps and macros, on the placed design. The clock tree, hold repair and ECOs add to it after placement, so a routed layout is held to 52% to 56% (release 1.0: 53.2% placed, 54.5% routed), with fill and decap cells not counted.
 
-The outline is fixed, so release 2.0 budgets its area against the same band. One point of utilization is 229 um2 of the L. The 240 spare cells with their 15 ties take 24.5 um2 (0.11 points), the 328 tie cells that the repair gives each constant pin 14.3 um2, the 84 range shift copies about 30 um2, and the repair at 833 ps the rest. The own floorplan check measured 53.1% placed with all of them (run 18c) and 53.2% placed with the final RTL (run 20).
+The outline is fixed, so release 2.0 budgets its area against the same band. One point of utilization is 229 um2 of the L. The 240 spare cells with their 15 ties take 24.5 um2 (0.11 points), the 328 tie cells that the repair gives each constant pin 14.3 um2, the 84 range shift copies about 30 um2, and the repair at 833 ps the rest. The own floorplan check measured 53.1% placed with all of them (run 18c) and 53.2% placed with the final RTL (run 20); the signed-off layout is at 55.5% routed (run 21).
 
 The first outline was 220 x 137.5 um, sized for about 7,500 um2 of standard cells. The final one was set at RTL freeze from the placed design of the frozen RTL (run 04, after placement and repair):
 
@@ -363,7 +363,7 @@ The gates are RVT and the flop is the LVT scan flop of the design. Every input o
 
 Six groups sit at the cells of the modules most likely to change: u_ctrl, u_ring and u_axis_in, each at the centres of the western and eastern halves of its cells. Nine spread evenly: the cells, sorted by x, are cut into three columns of equal count, each column by y into three, and a group goes to the middle of each part. ``flow/spares.tcl`` places them and the own floorplan check counts them.
 
-A metal-only ECO moves a spare's inputs from its tie net onto the nets it needs and connects its output, and routes only the nets whose pins change. It keeps every cell, the base layers and the fill, and changes wires and vias from M1 up. The dry ECO of run 18s (``make spare-eco``) connects one spare buffer into a ring net and left every cell, the base layers and the fill as they were (run 18s).
+A metal-only ECO moves a spare's inputs from its tie net onto the nets it needs and connects its output, and routes only the nets whose pins change. It keeps every cell, the base layers and the fill, and changes wires and vias from M1 up. The dry ECO (``make spare-eco``) connects one spare buffer into a ring net, and left every cell, the base layers and the fill as they were on run 18's layout (run 18s) and on the release layout (run 21s), where it changed wires on M2 to M6. The detailed router can stop with DRT-1231 on a pin of a net that the ECO did not touch (run 21s); the stage then routes that net again too, in a second attempt, so a real ECO must expect a few more nets than its own to be rerouted.
 
 Clock tree
 ~~~~~~~~~~

@@ -66,3 +66,6 @@ Known weaknesses
 - The steps of release 1.1 cannot tell the 32-cycle hold of the START synchronizer from one of 24 cycles. With a hold of 8 or 16 cycles they fail.
 - One survivor of a second mutant draw of release 1.1 lies in eco1's logic: the reset of the BIST_DONE synchronizer held inactive. The synchronizer only lowers the acknowledge, which is already low for at least 2,560 cycles after any reset, so its value in the two cycles after a reset never reaches a port, and no test is planned.
 - The 1.0 layout, and with it release 1.1, meets the Liberty slew limit of 320 ps but not the data slew of 200 ps that the specification sets for 889 ps: 73 signal nets at SS and 44 at FF are over it. Release 2.0 sets the limit, 187 ps, in its SDCs, and sign-off judges every net of it against that.
+- The ECO rounds' fallback, the full repair with a reroute of every wire, did not run on the release layout: threshold-voltage swaps closed setup there (run 21). Where it runs, setup can move by 7 to 32 ps after the repair (runs 20a and 20b), and the second round fails on any miss left.
+- On the release layout the detailed router stops with DRT-1231 on u_axis_in/guard_width[1]/D, a pin of a net that the dry metal-only ECO does not touch, whenever it routes among the kept wires (runs 20c and 21s). The dry ECO routes that net again in a second attempt and passes; a real ECO must expect the same, and its frozen figures count such nets.
+- The hold slack at FF is +6.1 ps on an SRAM write-data input, with paths through the SRAMs timed on the memory's typical view derated by 10%.

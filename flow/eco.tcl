@@ -23,10 +23,10 @@ set before [eco_cells $block]
 set nets_before [eco_nets $block]
 
 # Every signal wire is taken off its net for the repairs and put back after them. The
-# timing comes from the extraction read above, not from the wires, and the incremental
-# global route drops the wire of every net that a repair marks, even where the repair
-# only swapped a cell for its threshold-voltage twin, whose pins are the same (seen on
-# run 20's routed database: 19 swaps, 56 nets left without a wire).
+# timing comes from the extraction read above, not from the wires, and a repair with the
+# incremental global route open leaves the nets of the cells it touches without their
+# wires, even where it only swapped a cell for its threshold-voltage twin, whose pins are
+# the same (seen on run 20's routed database: 19 swaps, 56 nets left without a wire).
 set held {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue

@@ -57,7 +57,7 @@ The item passed on the synthesized netlist and on the databases of the floorplan
 
 .. image:: dbf_overview.png
 
-Run 18's layout, with the 15 spare groups in red (``make pictures``). runs/dbf_layout.png shows all its routing and runs/dbf_clock_tree.png its clock tree.
+The pictures in runs/ were drawn from run 18's layout (commit 1f20bf7) and again from release 2.0's layout (run 21), which they now show, with the 15 spare groups in red (``make pictures``).
 
 Dry metal-only ECO
 ------------------

@@ -33,3 +33,5 @@ Run 20c (commit 72f1452) tried the cure that run 18s suggested: round 1 repaired
     [ERROR DRT-1231] Pin u_axis_in/guard_width\[1\]$_DFFE_PP_/D does not have access point
 
 The round therefore routes every wire again, as before run 20c (flow/eco.tcl of commit c692fd0), and release 2.0 is not signed off. What has not been tried: routing the touched nets with every other wire held as special shapes in a DEF session, as eco1 did (runs 16 and 16c), or destroying the wire of each net that DRT-1231 names and routing again; and more setup margin ahead of the first route, so that the routed block needs no edit, as run 18's did (+21.5 ps).
+
+Run 21 (runs/21_release_2_0.rst) went on from this checkout: its ECO round closes setup by threshold-voltage swaps alone, which keep every wire.

@@ -59,6 +59,10 @@ Run  Date        Commit   Stage reached       WNS    TNS  Hold  Overflow  DRC  A
 20a  2026-12-26  2f84d50  ECO round 2         -6.3   -    +6.1  0         0    -         clean checkout: placed +21.3, tree +17.4, global route +17.0, routed -21.4; rounds to zero left -10.5 and -6.3
 20b  2026-12-26  c692fd0  ECO round 1         -16.9  -    +4.9  0         0    -         same checkout, rounds to a 15 ps margin: repaired to +15.2, the reroute gave -16.9 and 3 pins 2.4 ps over 187 ps
 20c  2026-12-26  72f1452  ECO round 1 (fail)  -      -    -     -         -    -         same checkout, only the 55 touched nets routed among kept wires: DRT-1231 on an untouched pin; reverted
+21   2026-12-26  f2080c9  sign-off (whole)    +15.2  0    +6.1  0         0    6,968     run 20's checkout, ECO round 1 by 19 threshold-voltage swaps, no wire routed again: --record SIGNOFF PASS, 29 checks
+21c  2026-12-26  83950fe  sign-off (whole)    +15.2  0    +6.1  0         0    6,968     make signoff from a fresh clone of f2080c9 (empty folder): SIGNOFF PASS, 29 checks; own checks pass; layout equal to run 21's
+21r  2026-12-26  84d86d8  release run         +15.2  0    +6.1  0         0    6,968     signoff run --release on run 21c's layout: SIGNOFF PASS, 30 checks, lock compared, nothing pending
+21s  2026-12-26  14c5a05  dry metal-only ECO  -      -    -     -         0    6,968     spare BUFx2 into a ring net on the release layout: DRT-1231 once, second attempt clean; frozen (base layers) and equiv pass, 23 nets rerouted
 ===  ==========  =======  ==================  =====  ===  ====  ========  ===  ========  =========================================================================================
 
-Records: 01_trial_placement.rst, 02_ir_floorplan.rst, 03_clock_tree.rst, 04_route.rst, 05_signoff_first_final.rst, 06_signoff_full.rst, 07_eco_first.rst, 08_freeze_route.rst, 09_grid_m6.rst, 10_eco_clock_slew.rst, 11_clock_tree_plan.rst, 12_signoff_pass.rst, 13_deterministic_rebuild.rst, 15_release.rst, 16_eco1.rst, 17_release_1_1.rst, 18_speed_grade.rst, 19_release_rebuilds.rst, 20_release_2_0.rst. The choice of TAPS is in trial_synthesis.rst. dbf_layout.png (all routing), dbf_overview.png (outline, SRAMs, cell area, spare groups and pin groups) and dbf_clock_tree.png show the layout of run 18 (commit a9d14e6, not signed off); dbf_eco1.png shows release 1.1's ECO. Records of earlier runs that embed these pictures now show run 18 too.
+Records: 01_trial_placement.rst, 02_ir_floorplan.rst, 03_clock_tree.rst, 04_route.rst, 05_signoff_first_final.rst, 06_signoff_full.rst, 07_eco_first.rst, 08_freeze_route.rst, 09_grid_m6.rst, 10_eco_clock_slew.rst, 11_clock_tree_plan.rst, 12_signoff_pass.rst, 13_deterministic_rebuild.rst, 15_release.rst, 16_eco1.rst, 17_release_1_1.rst, 18_speed_grade.rst, 19_release_rebuilds.rst, 20_release_2_0.rst, 21_release_2_0.rst. The choice of TAPS is in trial_synthesis.rst. dbf_layout.png (all routing), dbf_overview.png (outline, SRAMs, cell area, spare groups and pin groups) and dbf_clock_tree.png show the layout of release 2.0 (run 21, commit f2080c9, equal to run 21c's); dbf_eco1.png shows release 1.1's ECO. Records of earlier runs that embed these pictures now show run 21 too.

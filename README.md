@@ -2,57 +2,59 @@
 
 Dragonet-DBF is the amplitude-guided joint bilateral depth filter of the headset SoC. It takes 32-bit depth pixels from the time-of-flight engine on an AXI4-Stream slave, filters each one over a 5x5 window (13 taps) with range and amplitude weights from programmable tables, replaces pixels across a depth step by the normalized weighted depth, and sends depth and confidence on a valid-only stream at one pixel per cycle. Four lines sit in eight 256x64 SRAMs. A register ring on its own 100 MHz clock loads the tables and runs March C- BIST. The block is built in ASAP7 in an L-shaped outline. Release 2.0 runs clk at 833 ps (1.2 GHz), and the same layout serves the 1.125 GHz (889 ps) part with the 1.x SDC.
 
-![Layout of dbf at 833 ps (run 18, commit a9d14e6, not signed off): L outline, eight SRAMs, standard-cell area, the 15 spare groups in red, pin groups](runs/dbf_overview.png)
+![Layout of dbf at 833 ps, release 2.0 (run 21, commit f2080c9): L outline, eight SRAMs, standard-cell area, the 15 spare groups in red, pin groups](runs/dbf_overview.png)
 
 ## Release 2.0
 
-**Release 2.0 is a new layout of the 1.1 function for the 1.2 GHz speed grade (configuration dbf_1200). It is not signed off.** Run 18's layout passed 28 of 29 sign-off checks, setup +21.5 ps at SS among them, and failed rtl on two dead registers, which the RTL no longer has (commit 2f84d50). Run 20, the clean-checkout build of that RTL, routed at -21.4 ps at SS, and its ECO rounds did not close it: each repair routes every wire of the block again, which moved setup by 7 to 32 ps each time (-6.3 ps after two rounds to zero, -16.9 ps after a round to a 15 ps margin), and routing only the touched nets stopped on DRT-1231. The open items are in signoff/pending. Record: runs/18_speed_grade.rst (the RTL, flow and sign-off work) and runs/20_release_2_0.rst (the clean-checkout build); notes: doc/release_notes.rst.
+**Release 2.0 is a new layout of the 1.1 function for the 1.2 GHz speed grade (configuration dbf_1200), signed off: `SIGNOFF PASS dbf_1200: 29 passed`.** Its layout is built by the flow of commit f2080c9 (the RTL of 2f84d50); run 21c, `make signoff` from a clean checkout, and run 21r, the release run, are in the table below. Record: runs/21_release_2_0.rst (sign-off and release), runs/18_speed_grade.rst (the RTL, flow and first sign-off at 833 ps) and runs/20_release_2_0.rst (the ECO rounds that did not hold); notes: doc/release_notes.rst.
 
 What changed from 1.1, and why:
 
 - **The function is 1.1's, cycle for cycle at every port.** eco1's RTL patch is folded into rtl/, and the bench is the locked bench of 1.1, run at 833 ps (`+period_ns=0.833` on every run).
-- **Timing at 833 ps.** Four RTL changes keep every port cycle and remove the paths that 833 ps could not carry: the input FIFO as head and tail registers, a range shift copy in each tap, both amplitude tables looked up at once with the take on the last mux, and the prefetch entries' data selected by the write match (doc/spec.rst, RTL freeze, each with the report line that is its reason). Placed setup at SS went from +12.9 ps (run 18a) to +47.4 ps (run 18c), and +30.2 ps after the tree, before the RTL was frozen again.
+- **Timing at 833 ps.** Four RTL changes keep every port cycle and remove the paths that 833 ps could not carry: the input FIFO as head and tail registers, a range shift copy in each tap, both amplitude tables looked up at once with the take on the last mux, and the prefetch entries' data selected by the write match (doc/spec.rst, RTL freeze, each with the report line that is its reason). Placed setup at SS went from +12.9 ps (run 18a) to +47.4 ps (run 18c), and +30.2 ps after the tree, before the RTL was frozen again; two dead registers went later (2f84d50), and the final RTL placed at +21.3 ps and +17.4 ps after the tree (run 20).
+- **Closure on the routed block by threshold-voltage swaps.** The routed extraction read -21.4 ps at SS. Repairs that change a cell's footprint cost a reroute of every wire, which moved setup by 7 to 32 ps each time (runs 20a and 20b). The ECO round now repairs setup first by swapping cells for their twins of another threshold voltage, whose pins and outline are the same, and keeps every wire: 19 swaps took setup to +15.2 ps with nothing routed again (run 21).
 - **Constraints.** Budgets of 40.5% and 49.5% of each port's own clock, set_max_delay at 833 ps in both modes, and the data slew of 187 ps (0.9 of a quarter of the period) set by set_max_transition, so the flow repairs to it and sign-off judges every net.
-- **Spare cells.** 240 spare cells in 15 groups of 16 (gates of eco1's kinds, inverters, buffers and a scan flop), tied low and dont_touch, six groups at the control, ring and input stage and nine evenly over the cells. A dry metal-only ECO connects one spare buffer into a net and passes sign-off's frozen check with the base layers kept (run 18s).
-- **Flow mends.** Each constant pin gets its own tie cell; setup is repaired again at global route after the hold and shift repairs; the ECO rounds route again when a repair changes a net's pins without changing a cell.
+- **Spare cells.** 240 spare cells in 15 groups of 16 (gates of eco1's kinds, inverters, buffers and a scan flop), tied low and dont_touch, six groups at the control, ring and input stage and nine evenly over the cells. A dry metal-only ECO connects one spare buffer into a net and passes sign-off's frozen check with the base layers kept (runs 18s and 21s).
+- **Flow mends.** Each constant pin gets its own tie cell; setup is repaired again at global route after the hold and shift repairs; the ECO rounds route again when a repair changes a net's pins without changing a cell, and tell a threshold-voltage swap from a change of drive strength.
 
 | Run | Verdict |
 |---|---|
-| Run 18: `signoff run signoff/dbf_1200.toml --record` on the layout of a9d14e6 (RTL before 2f84d50) | `SIGNOFF FAIL dbf_1200: 28 passed; failed: rtl` (u_window.owed_row_ok[2] without a partner, u_tree.apply[9] driving only a scan chain); its figures were not kept |
-| Run 18s: `make spare-eco` on run 18's layout | `PASS frozen` (base layers kept, 0 cells changed, 20 nets rerouted) and `PASS equiv` |
-| Run 20a: `make handoff` from a clean checkout of 2f84d50 | ECO round 2: setup -6.3 ps at SS, hold +6.1 ps at FF; the flow stopped |
-| Run 20b: the same checkout, ECO rounds to a 15 ps margin (c692fd0) | ECO round 1: setup -16.9 ps after the reroute, three pins 2.4 ps over the data slew |
-| Run 20c: the same checkout, only touched nets routed (72f1452, reverted) | DRT-1231 on an untouched pin in the first round |
+| Run 21: `signoff run signoff/dbf_1200.toml --record` on the layout of f2080c9 (run 20's clean checkout, its ECO rounds run again) | `SIGNOFF PASS dbf_1200: 29 passed; not applicable: frozen, antenna, levels, faults, record`; figures in runs/signoff.csv |
+| Run 21c: `make signoff` from a clean checkout (clone of f2080c9 built from an empty folder, brought forward to 83950fe before its sign-off step) | `SIGNOFF PASS dbf_1200: 29 passed; not applicable: lock, frozen, antenna, levels, faults`, views rebuilt equal (13 of 13), figures equal to run 21's (record 24 of 24); own checks pass |
+| Run 21r: `signoff run signoff/dbf_1200.toml --release` on run 21c's layout | `SIGNOFF PASS dbf_1200: 30 passed; not applicable: frozen, antenna, levels, faults` (release true: lock compared, views and figures equal, nothing pending) |
+| Run 21s: `make spare-eco` on the release layout (14c5a05) | `PASS frozen` (base layers kept, 0 cells changed, 23 nets rerouted) and `PASS equiv`, 0 router markers, after a second attempt with the one net that DRT-1231 named |
+| Run 18: `--record` on the layout of a9d14e6 (RTL before 2f84d50) | `SIGNOFF FAIL dbf_1200: 28 passed; failed: rtl` (two dead registers, since removed); its figures were not kept |
+| Runs 20a to 20c: ECO rounds on the clean checkout of 2f84d50 | -6.3 ps and -16.9 ps at SS after rounds that routed every wire again; DRT-1231 when only the touched nets were routed |
 
 ## Status
 
-Figures of release 2.0 come from run 18's sign-off (layout of a9d14e6, the RTL before the last fix, not signed off) unless the row names run 20; those of release 1.1 from run 16 (commit 2f4e57f, rebuilt byte for byte by runs 17 and 19). Figures that rest on the SRAM's typical-only timing view or on its power are estimates.
+Figures of release 2.0 come from run 21 (the layout of commit f2080c9, which run 21c rebuilt byte for byte from a clean checkout), those of release 1.1 from run 16 (commit 2f4e57f, rebuilt byte for byte by runs 17 and 19). Figures that rest on the SRAM's typical-only timing view or on its power are estimates.
 
 | Target | Requirement | Release 2.0 (dbf_1200) | Release 1.1 |
 |---|---|---|---|
 | Period | 833 ps (1.2 GHz grade); 889 ps (1.125 GHz) | 833 ps | 889 ps |
 | Throughput | 1 pixel per cycle (goal 0.999) | 1.0000 on the 1,024 x 40 virus frame at 833 ps | 1.0000 |
 | Latency | 32 cycles | L = 19 (19 to 21 cycles); the last two rows of a frame leave at fixed later cycles (open, see below) | same |
-| Setup, clk at SS with 5% OCV | 27 ps uncertainty | +21.5 ps (run 18); run 20a: -6.3 ps after its second ECO round, run 20b: -16.9 ps (open) | +17.0 ps at 889 ps |
-| Hold at FF | 8 ps uncertainty | +7.9 ps (run 18); run 20: +6.1 ps | +5.6 ps |
-| Clock-pin slew at TT | 60 ps | 47.2 ps | 40.4 ps |
-| Data slew | 0.9 of a quarter of the period: 187 ps at 833 ps (200 ps at 889 ps) | 0 pins over 187 ps at SS, TT and FF in both modes (worst 161.4 ps at SS), judged by sign-off | Liberty's 320 ps met; 73 nets at SS and 44 at FF over 200 ps |
-| Port-register skew | 5% of the period | 20.3 ps of 41.65 (clk), 58.4 ps of 500 (ring_clk), at SS | 18.4 ps of 44.45 (clk), 56.6 ps of 500 (ring_clk) |
+| Setup, clk at SS with 5% OCV | 27 ps uncertainty | +15.2 ps (u_weight tap 12, depth_p4 to carry_p5) | +17.0 ps at 889 ps |
+| Hold at FF | 8 ps uncertainty | +6.1 ps in func and shift (u_linebuf write data to bank 0) | +5.6 ps |
+| Clock-pin slew at TT | 60 ps | 45.1 ps | 40.4 ps |
+| Data slew | 0.9 of a quarter of the period: 187 ps at 833 ps (200 ps at 889 ps) | 0 pins over 187 ps at SS, TT and FF in both modes (worst 178.9 ps at FF), judged by sign-off | Liberty's 320 ps met; 73 nets at SS and 44 at FF over 200 ps |
+| Port-register skew | 5% of the period | 32.3 ps of 41.65 (clk), 50.0 ps of 500 (ring_clk), at SS | 18.4 ps of 44.45 (clk), 56.6 ps of 500 (ring_clk) |
 | Pins against 1.1 | same edges, order and shapes | 145 of 145 LEF pins equal to 1.1's (`make pin-compare`) | - |
-| Clock skew | no limit of its own | not read on run 18 | 74.2 ps |
-| Utilization over the L | 52% to 54% placed (53% planned), 52% to 56% routed, fill not counted, spares counted | 53.1% placed (run 18c), 53.2% placed (run 20) | 54.5% routed |
-| SLVT share | at most 32% of cells | 24.2% placed (11,266 of 46,477) | 25.5% (12,312 of 48,304) |
-| Spare cells | about 0.5% of the cells | 240 in 15 groups (24.5 um2 with their ties); dry metal-only ECO passes frozen (base layers) and equiv (run 18s) | none |
+| Clock skew | no limit of its own | 73.5 ps (sign-off's figure) | 74.2 ps |
+| Utilization over the L | 52% to 54% placed (53% planned), 52% to 56% routed, fill not counted, spares counted | 53.2% placed (run 20), 55.5% routed | 54.5% routed |
+| SLVT share | at most 32% of cells | 23.5% (11,753 of 49,959) | 25.5% (12,312 of 48,304) |
+| Spare cells | about 0.5% of the cells | 240 in 15 groups (24.5 um2 with their ties), all tied, open, dont_touch and placed; the dry metal-only ECO passes frozen (base layers) and equiv (run 21s) | none |
 | Pin edges | west, south, and north west of the notch; none on the notch edges | 143 signal pins, none misplaced (`make check-floorplan`) | same |
 | M8 and M9 | power only | no signal wire above M7 | same |
 | Outline (goal) | 214.8 x 134.25 um | 28,837 um2 | same |
-| Static IR drop | 2.4% per rail at virus power | 1.71% VDD, 1.76% VSS (12.3 mV), 77.5 mW of which the SRAMs 46.9 mW (conservative estimate) | 1.67% VDD, 1.68% VSS, 74.3 mW (estimate) |
-| Routing | M1 to M7 signals, no DRC | M2 to M7, 0 router markers, DRC and LVS pass | same |
-| Scan | full scan, eight chains | 851, 852, 852, 851, 852, 852, 852 on clk, 761 on ring_clk; 15 spare flops outside by plan | 844, 845, 847, 4 x 845, 761 |
+| Static IR drop | 2.4% per rail at virus power | 1.83% VDD, 1.79% VSS (12.8 mV), 81.5 mW of which the SRAMs 46.9 mW (conservative estimate) | 1.67% VDD, 1.68% VSS, 74.3 mW (estimate) |
+| Routing | M1 to M7 signals, no DRC | M2 to M7, 0 opens, shorts or rule violations, DRC deck and LVS pass | same |
+| Scan | full scan, eight chains | 851, 852, 851, 852, 851, 852, 852 on clk, 761 on ring_clk; shift passes on all eight; 15 spare flops outside by plan | 844, 845, 847, 4 x 845, 761 |
 | BIST | March C- on all eight SRAMs | `test=bist` and `test=bist_fault` pass on the final netlist at 833 ps, with the reset steps | pass |
-| Placed instances | about 50,000 | 48,721 placed cells | 48,304 |
-| Function | bench, coverage, mutants, gatesim, equivalence | bench 16 of 16 at 833 ps, coverage 100% of lines and branches, mutants 29 of 30 and 18 of 20 (the 1.x survivors), gatesim, equiv and crossings pass; rtl failed on run 18 and passes on a stitched database of 2f84d50 | all pass |
-| Sign-off | SIGNOFF PASS | not signed off (run 18: 28 of 29 checks; run 20: setup miss) | SIGNOFF PASS, 30 checks (runs 16 and 17), 31 in the release run (17r) |
+| Placed instances | about 50,000 | 49,959 standard cells (taps and fill aside) and 8 SRAMs | 48,304 |
+| Function | bench, coverage, mutants, gatesim, equivalence | bench 16 of 16 at 833 ps, coverage 100% of lines and branches, mutants 29 of 30 and 18 of 20 (the 1.x survivors), gatesim, rtl, equiv and crossings pass | all pass |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (runs 21 and 21c), 30 in the release run (21r) | SIGNOFF PASS, 30 checks (runs 16 and 17), 31 in the release run (17r) |
 
 What stays open:
 
@@ -61,8 +63,7 @@ What stays open:
 - Timing through the SRAMs, power and IR drop rest on the SRAM's typical-only view, and power counts each SRAM twice (its Liberty power and the requirement's 2.5 mW): conservative estimates.
 - The 1.125 GHz part is the same layout with the 1.x SDC. Every budget of that SDC is at least as long as at 833 ps, so it was not signed off as a run of its own.
 - The releases 1.0 and 1.1 keep their 1.x weaknesses (data slew over 200 ps, no spares); release 2.0 closes both.
-- Release 2.0 is not signed off: setup at SS on the layout of the final RTL (signoff/pending), and the views in views/ are still those of release 1.1, since no layout of the final RTL has been completed.
-- No 'tool:' row is open.
+- No 'tool:' row is open, and signoff/pending is empty.
 
 
 ## Release 1.1
