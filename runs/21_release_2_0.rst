@@ -6,9 +6,9 @@ Run 21 closes setup at SS on the layout of the final RTL (commit 2f84d50) that r
 The cause of runs 20a and 20b
 -----------------------------
 
-The ECO rounds of runs 20a and 20b repaired setup on the routed extraction and then routed every signal wire again, since routing only the touched nets had stopped on DRT-1231 (runs 07, 08 and 20c). Each complete reroute moved setup by 7 to 32 ps from the slack that the repair ended on, so the repair never held. Of the 16 cells that round 1 of run 20b changed, 13 were threshold-voltage swaps. The _R, _L and _SL masters of an ASAP7 cell differ only in their implant layers (RVTN/RVTP, LVTN/LVTP, SLVTN/SLVTP); outline and pin shapes are the same, so such a swap needs no routing.
+The ECO rounds of runs 20a and 20b repaired setup on the routed extraction and then routed every signal wire again, since routing only the touched nets had stopped on DRT-1231 (runs 07, 08 and 20c). Each complete reroute moved setup by 7 to 32 ps from the slack that the repair ended on, so the repair never held. Of the 16 cells that round 1 resized in runs 20b and 20c (the same repair from the same database), 13 were threshold-voltage swaps and 3 were sized up. The _R, _L and _SL masters of an ASAP7 cell differ only in their implant layers (RVTN/RVTP, LVTN/LVTP, SLVTN/SLVTP); outline and pin shapes are the same, so such a swap needs no routing.
 
-On run 20's routed database and extraction, ``repair_timing -setup -setup_margin 15 -sequence vt_swap`` alone took setup at SS from -21.4 to +15.2 ps with 19 swaps, hold at FF staying +6.1 ps. The first try lost the wires of the swapped cells' 56 nets: the incremental global route that the repair needs drops the wire of every net that a repair marks, even for a swap. ``odb`` keeps a wire that is detached from its net, so the round now detaches every signal wire before its repairs and attaches each back to its net after them (a wire whose net the repair removed is destroyed). Timing in the round comes from the extraction, not from the wires. A round routes again, every wire as before, only when a cell other than a swap or a net's pins changed, or a net is left without a wire; the other repair moves run only where the swaps leave a miss (flow/eco.tcl, commit f2080c9). ``make eco-changes-check`` now also holds a swap apart from a change of drive strength (commit add13f2), and its fails target shows the case failing when the sized cell is counted as a swap.
+On run 20's routed database and extraction, ``repair_timing -setup -setup_margin 15 -sequence vt_swap`` alone took setup at SS from -21.4 to +15.2 ps with 19 swaps, hold at FF staying +6.1 ps. In the first try the 56 nets of the swapped cells lost their wires during the repair, which runs with the incremental global route open (without it, the repair stopped with a crash in the global router's callback on the swap); a plain ``swapMaster`` outside the repair kept them. ``odb`` keeps a wire that is detached from its net, so the round now detaches every signal wire before its repairs and attaches each back to its net after them (a wire whose net the repair removed is destroyed). Timing in the round comes from the extraction, not from the wires. A round routes again, every wire as before, only when a cell other than a swap or a net's pins changed, or a net is left without a wire; the other repair moves run only where the swaps leave a miss (flow/eco.tcl, commit f2080c9). ``make eco-changes-check`` now also holds a swap apart from a change of drive strength (commit add13f2), and its fails target shows the case failing when the sized cell is counted as a swap.
 
 Run 21: the ECO rounds and sign-off
 -----------------------------------
@@ -100,6 +100,11 @@ The stage now records the nets that DRT-1231 names and fails, and ``make spare-e
     PASS  frozen       5 of 5 items passed, 66 s
 
 The frozen check kept base_layers, ports, pins, pin_order and outline, with no cell added, removed, resized or moved, and counted 23 nets rerouted: the three of the ECO, the net that DRT-1231 named and the neighbours that the router moved. The attempts took 947 s and 913 s at 8 threads. Run 18s, on run 18's layout, had needed no second attempt.
+
+The release commit
+------------------
+
+Commit 5a486e5 changed a comment of flow/eco.tcl, a stage input, after the runs above. Run 21c's checkout was brought forward to it and ``make finish THREADS=8`` ran both ECO rounds again: 19 swaps and 0 routed nets as before, ``6_1_eco_route.odb`` and ``6_2_eco_route.odb`` byte for byte as before, their SPEF equal but for the date line, and the finishing stage up to date. The layout signed off in runs 21c and 21r is therefore the layout of the release commit.
 
 .. image:: dbf_overview.png
 
