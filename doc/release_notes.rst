@@ -4,7 +4,7 @@ Release notes
 Release 2.0
 -----------
 
-Release 2.0 of Dragonet-DBF is a new layout of the 1.1 function for the 1.2 GHz speed grade (clk at 833 ps, configuration dbf_1200), built by the flow of commit f2080c9 and signed off. It has the outline, the pins and the pin order of 1.1, so one layout serves both the 1.125 GHz part, with the 1.x SDC, and the faster bin. The ports see exactly what they see on 1.1, cycle for cycle, which the locked bench of 1.1 holds at 833 ps.
+Release 2.0 of Dragonet-DBF is a new layout of the 1.1 function for the 1.2 GHz speed grade (clk at 833 ps, configuration dbf_1200), built by the flow of commit f2080c9 and signed off, released at commit 9c10598. It has the outline, the pins and the pin order of 1.1, so one layout serves both the 1.125 GHz part, with the 1.x SDC, and the faster bin. The ports see exactly what they see on 1.1, cycle for cycle, which the locked bench of 1.1 holds at 833 ps.
 
 Timing at 833 ps
 ~~~~~~~~~~~~~~~~

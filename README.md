@@ -6,7 +6,7 @@ Dragonet-DBF is the amplitude-guided joint bilateral depth filter of the headset
 
 ## Release 2.0
 
-**Release 2.0 is a new layout of the 1.1 function for the 1.2 GHz speed grade (configuration dbf_1200), signed off: `SIGNOFF PASS dbf_1200: 29 passed`.** Its layout is built by the flow of commit f2080c9 (the RTL of 2f84d50); run 21c, `make signoff` from a clean checkout, and run 21r, the release run, are in the table below. Record: runs/21_release_2_0.rst (sign-off and release), runs/18_speed_grade.rst (the RTL, flow and first sign-off at 833 ps) and runs/20_release_2_0.rst (the ECO rounds that did not hold); notes: doc/release_notes.rst.
+**Release 2.0 is a new layout of the 1.1 function for the 1.2 GHz speed grade (configuration dbf_1200), signed off: `SIGNOFF PASS dbf_1200: 29 passed`.** It is released at commit 9c10598, whose flow builds the layout of commit f2080c9 (the RTL of 2f84d50) byte for byte; run 21c, `make signoff` from a clean checkout, and run 21r, the release run, are in the table below. Record: runs/21_release_2_0.rst (sign-off and release), runs/18_speed_grade.rst (the RTL, flow and first sign-off at 833 ps) and runs/20_release_2_0.rst (the ECO rounds that did not hold); notes: doc/release_notes.rst.
 
 What changed from 1.1, and why:
 
