@@ -87,7 +87,7 @@ with ``"release": true`` in its report: the lock compared, every view rebuilt eq
 Run 21s: the dry metal-only ECO on the release layout
 -----------------------------------------------------
 
-``make spare-eco`` connects spare_02_03_BUFx2 into the ring net u_ring/_0819_ ahead of u_ring/ring_out_data[13] on the release layout (run 21c's build) and routes only the three nets whose pins change. The first try (commit 84d86d8) hit the router's DRT-1231 in its third pass, on u_axis_in/guard_width[1]/D, a pin of a net that the ECO had not touched, the same pin as in run 20c. It destroyed that net's wire and routed again in the same session, and that second route left 33 Metal Spacing markers on M1 and M2 between clock trunk nets (clknet_1_0_0_clk_root_regs, clknet_1_1_0_clk_root_regs, ring_clk_root) and the supply rails. Its marker count read 0 only because the report path reached the router unsubstituted; the router's own log gave 33. That try is not counted.
+``make spare-eco`` connects spare_02_03_BUFx2 into the ring net u_ring/_0819_ ahead of u_ring/ring_out_data[13] on the release layout (run 21c's build) and routes only the three nets whose pins change. The first try (commit 84d86d8) hit the router's DRT-1231 in its third pass, on u_axis_in/guard_width[1]/D, a pin of a net that the ECO had not touched, the same pin as in run 20c. It destroyed that net's wire and routed again in the same session, and that second route left 33 Metal Spacing markers on M1 and M2 between clock trunk nets (clknet_1_0_0_clk_root_regs, clknet_1_1_0_clk_root_regs, ring_clk_root) and the supply rails. Its marker count read 0 only because the report path reached the router unsubstituted; the router's own log gave 33. That try (row 21t of the run table) is not counted.
 
 The stage now records the nets that DRT-1231 names and fails, and ``make spare-eco`` runs it again from a fresh session with those nets' wires destroyed too, up to four times (commit 14c5a05)::
 
@@ -104,7 +104,7 @@ The frozen check kept base_layers, ports, pins, pin_order and outline, with no c
 The release commit
 ------------------
 
-Commit 5a486e5 changed a comment of flow/eco.tcl, a stage input, after the runs above. Run 21c's checkout was brought forward to it and ``make finish THREADS=8`` ran both ECO rounds again: 19 swaps and 0 routed nets as before, ``6_1_eco_route.odb`` and ``6_2_eco_route.odb`` byte for byte as before, their SPEF equal but for the date line, and the finishing stage up to date. The layout signed off in runs 21c and 21r is therefore the layout of the release commit.
+Commit 5a486e5 changed a comment of flow/eco.tcl, a stage input, after the runs above. Run 21c's checkout was brought forward to it and ``make finish THREADS=8`` ran both ECO rounds again (run 21e): 19 swaps and 0 routed nets as before, ``6_1_eco_route.odb`` and ``6_2_eco_route.odb`` byte for byte as before, their SPEF equal but for the date line, and the finishing stage up to date. The layout signed off in runs 21c and 21r is therefore the layout of the release commit.
 
 .. image:: dbf_overview.png
 

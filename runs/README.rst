@@ -62,7 +62,9 @@ Run  Date        Commit   Stage reached       WNS    TNS  Hold  Overflow  DRC  A
 21   2026-12-26  f2080c9  sign-off (whole)    +15.2  0    +6.1  0         0    6,968     run 20's checkout, ECO round 1 by 19 threshold-voltage swaps, no wire routed again: --record SIGNOFF PASS, 29 checks
 21c  2026-12-26  83950fe  sign-off (whole)    +15.2  0    +6.1  0         0    6,968     make signoff from a fresh clone of f2080c9 (empty folder): SIGNOFF PASS, 29 checks; own checks pass; layout equal to run 21's
 21r  2026-12-26  84d86d8  release run         +15.2  0    +6.1  0         0    6,968     signoff run --release on run 21c's layout: SIGNOFF PASS, 30 checks, lock compared, nothing pending
+21t  2026-12-26  84d86d8  dry metal-only ECO  -      -    -     -         33   6,968     run 21s, first try on run 21's layout: DRT-1231, retried in the stopped session; 33 spacing markers (log), report path lost; not counted
 21s  2026-12-26  14c5a05  dry metal-only ECO  -      -    -     -         0    6,968     spare BUFx2 into a ring net on the release layout: DRT-1231 once, second attempt clean; frozen (base layers) and equiv pass, 23 nets rerouted
+21e  2026-12-26  5a486e5  ECO rounds          +15.2  -    +6.1  0         0    -         run 21c's checkout after the eco.tcl comment change: same 19 swaps, both ECO databases byte for byte as before
 ===  ==========  =======  ==================  =====  ===  ====  ========  ===  ========  =========================================================================================
 
 Records: 01_trial_placement.rst, 02_ir_floorplan.rst, 03_clock_tree.rst, 04_route.rst, 05_signoff_first_final.rst, 06_signoff_full.rst, 07_eco_first.rst, 08_freeze_route.rst, 09_grid_m6.rst, 10_eco_clock_slew.rst, 11_clock_tree_plan.rst, 12_signoff_pass.rst, 13_deterministic_rebuild.rst, 15_release.rst, 16_eco1.rst, 17_release_1_1.rst, 18_speed_grade.rst, 19_release_rebuilds.rst, 20_release_2_0.rst, 21_release_2_0.rst. The choice of TAPS is in trial_synthesis.rst. dbf_layout.png (all routing), dbf_overview.png (outline, SRAMs, cell area, spare groups and pin groups) and dbf_clock_tree.png show the layout of release 2.0 (run 21, commit f2080c9, equal to run 21c's); dbf_eco1.png shows release 1.1's ECO. Records of earlier runs that embed these pictures now show run 21 too.
