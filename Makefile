@@ -230,7 +230,22 @@ four-state-fails:
 	  grep -q 'FOUR STATE FAIL' build/own/four_state_$$reset.log || exit 1; \
 	done
 
-OWN_CHECKS := check-floorplan check-floorplan-fails scan-shift four-state module-equiv handoff-check handoff-check-fails \
+# Port runs on the RTL: both resets at their minimum, stream errors at a frame's end with a COMMIT waiting,
+# shadow writes on a ring reset's first edge, and frames of alternating width. On release 2.0's RTL the first
+# three must fail, and so must a power-up from some random states.
+PORT_BENCH_RELEASE := 9c10598
+
+.PHONY: port-bench port-bench-fails
+
+port-bench:
+	scripts/port_bench.sh build/own/port_bench
+
+port-bench-fails:
+	tmp=$$(mktemp -d) && git archive $(PORT_BENCH_RELEASE) rtl design.json | tar -x -C $$tmp && \
+	  RTL=$$tmp/rtl DESIGN_JSON=$$tmp/design.json EXPECT=defects scripts/port_bench.sh build/own/port_bench_release; \
+	  status=$$?; rm -rf $$tmp; exit $$status
+
+OWN_CHECKS := check-floorplan check-floorplan-fails scan-shift four-state port-bench module-equiv handoff-check handoff-check-fails \
   handoff-sdc-check handoff-sdc-check-fails handoff-pin-access handoff-pin-access-fails pin-compare pin-compare-fails \
   eco-changes-check eco-changes-check-fails clock-report
 OWN_EXTRA ?=

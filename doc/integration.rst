@@ -79,7 +79,7 @@ Both resets are asynchronous and active low. Each domain has its own synchronize
 - Each reset must stay low for at least four cycles of its own clock, with that clock running. Either reset may be applied alone.
 - rst_n closes s_axis_tready and m_axis_tvalid from the first clk edge that sees it low. A frame in flight is cut off, so the registration block can receive a partial frame before the reset.
 - After the first clk edge R that samples rst_n high, s_axis_tready rises at edge R+2 and the first transfer is taken at edge R+3.
-- After the first ring_clk edge R that samples ring_rst_n high, the node answers packets from edge R+2. STATUS shows BUSY and BIST_BUSY for its first two answers.
+- After the first ring_clk edge R that samples ring_rst_n high, the node answers packets from edge R+2. Packets sampled at edges R and R+1 are lost. In the answers at edges R+2 and R+3, STATUS shows BUSY and BIST_BUSY, and bits 8 to 11 read 0.
 - The reset wires are timed by a maximum delay of one clk period (833 ps) from the pin, with no removal check.
 - In scan shift, test_mode holds both synchronized resets inactive.
 

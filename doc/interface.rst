@@ -50,7 +50,7 @@ Pixel stream out
 
 The master is valid-only. The registration block accepts every cycle, so there is no ready input. Each output frame has exactly W x H pixels in raster order, m_axis_tuser on (0, 0) and m_axis_tlast on column W-1 of each line. Output pixels of one frame may be separated by idle cycles, and the exact cycle of each pixel is fixed by the latency rules in the specification.
 
-An output pixel is invalid when its confidence is 0. The block writes depth 0 with confidence 0 for every invalid pixel it makes.
+An output pixel is invalid when its confidence is 0. The outputs that the block invalidates (an INVALID centre, padding included, and a boundary pixel under the mass floor or with M = 0) have depth 0 and confidence 0. A centre with confidence 0 and INVALID clear leaves with its depth and confidence 0.
 
 Ring packets
 ------------
@@ -73,7 +73,7 @@ A packet for another node, or one that already has RESP other than 0, passes unc
 - A read returns the register in DATA and sets RESP to 1, or returns DATA 0 with RESP 3 for an unused address.
 - A write is taken and forwarded with RESP 1, or refused with RESP 2 (see BUSY below), or forwarded with RESP 3 for an unused or read-only address. DATA is forwarded as written.
 
-Packets that arrive while the ring domain is in reset are lost, and ring_out_valid stays low.
+Packets that arrive while the ring domain is in reset are lost, and ring_out_valid stays low. A write among them changes no register.
 
 Ring registers
 --------------
@@ -115,7 +115,7 @@ Bit  Name            Meaning
 11   NO_FRAME_START  sticky: a pixel without s_axis_tuser between frames
 ===  ==============  ==============================================================
 
-Bits 5 and 6 clear on a CONTROL write with CLEAR set. Bits 8 to 11 live in the filter clock domain and are read through synchronizers. They clear when the filter domain is reset and when it takes a COMMIT.
+Bits 5 and 6 clear on a CONTROL write with CLEAR set. Bits 8 to 11 live in the filter clock domain and are read through synchronizers. They clear when the filter domain is reset, and 32 clk cycles after it takes a COMMIT. A bit whose error comes again in the take's cycle or later stays set. Each bit that an error sets is therefore high for at least 32 clk cycles, which the ring domain always samples.
 
 CONTROL actions. Each bit set in one write is an action, taken or refused on its own. The write answers RESP 2 when any of its actions was refused.
 
@@ -173,7 +173,7 @@ Two requests can meet on one register, one SRAM bank or one handshake. The table
      - dbf_ctrl, commit_ack held while loading. dbf_ring, busy from commit_ack_sync and commit_settle.
      - commit, apply
    * - COMMIT before the first frame or in a gap
-     - Taken as soon as the synchronized request arrives, because the stream is between frames, so the set applies to the next frame that starts. PENDING falls once the set is taken. With the pipeline empty every stage loads in the take cycle, and BUSY falls about five ring cycles after the take.
+     - Taken as soon as the synchronized request arrives, because the stream is between frames, so the set applies to the next frame that starts. PENDING falls once the set is taken. With the pipeline empty every stage loads in the take cycle, and BUSY falls about six ring cycles after the take.
      - dbf_ctrl, take and apply_all
      - commit
    * - COMMIT during a frame
@@ -192,10 +192,10 @@ Two requests can meet on one register, one SRAM bank or one handshake. The table
      - The input side loads at the take. Each datapath stage loads as the new frame's first window passes it, or every stage loads at once if the pipeline empties before that window arrives.
      - dbf_ctrl, staging, apply_all and marker. dbf_window, pipeline_empty.
      - apply (both kinds), commit, random
-   * - Stream error in the take cycle
-     - The take clears the error bits, and a bit set in the same cycle is kept.
-     - dbf_axis_in, errors
-     - none
+   * - Stream error just before the take, or in its cycle
+     - The bits clear 32 clk cycles after the take, so an error in a frame's last line reaches STATUS even when a COMMIT waits for that frame's end. A bit set in the take's cycle or later is kept.
+     - dbf_axis_in, error_bits and errors_since_take. dbf_ctrl, errors_clear.
+     - port bench, last_line_error (LONG_LINE, SHORT_LINE and EARLY_FRAME at the frame's end with a COMMIT waiting)
    * - Next frame's rows 0 and 1 against the drain reads
      - The guard holds pixel (1, c) of the next frame until cycle T+W+c and pixel (2, 0) until T+2W+1. The FIFO fills meanwhile and s_axis_tready falls.
      - dbf_axis_in, guard_block from row1_open and row2_open
@@ -249,21 +249,21 @@ Two requests can meet on one register, one SRAM bank or one handshake. The table
      - dbf_ctrl, u_sync_bist held in reset by bist_held. dbf_ring, bist_ack_rise.
      - resets and bist (clk reset released in steps of 3 clk cycles from 36 cycles before the acknowledge to 36 after, at two phases of ring_clk)
    * - ring_rst_n during a packet
-     - The packet is lost and ring_out_valid is low. The filter domain keeps running.
-     - dbf_ring, ring_out_valid
-     - resets
+     - The packet is lost and ring_out_valid is low. A write in it changes no register, also when it is sampled on the first edge of the reset. The filter domain keeps running.
+     - dbf_ring, ring_out_valid, shadow_write
+     - resets. Writes to every shadow register sampled on the reset's first edge: port bench, ring_reset_write.
    * - ring_rst_n during the COMMIT handshake or the loads
      - PENDING clears. A set that the filter domain has taken is still loaded in full. BUSY stays high until the filter's acknowledge has fallen, because the acknowledge synchronizer resets to 1 and the filter holds its acknowledge for at least 32 clk cycles. A set not yet taken may or may not be applied, so software commits again.
      - dbf_ring, commit_req and u_sync_commit_ack. dbf_ctrl, commit_held.
      - resets (ring reset in each of ten ring cycles after COMMIT, and inside the load span)
    * - ring_rst_n during a BIST run
-     - The run completes and START, BIST_DONE and BIST_RESULT clear, and BIST_BUSY reads 0 while the run goes on. The filter domain holds its acknowledge until BIST_DONE comes back, and the ring takes an acknowledge that is high after its reset as a rising edge, so the result is captured and BIST_DONE reads 1, however long the reset. In release 1.0 a run whose acknowledge rose less than about two ring cycles after the reset's release, or during the reset, was not captured.
+     - The run completes and START, BIST_DONE and BIST_RESULT clear, and BIST_BUSY reads 0 while the run goes on. A START written meanwhile is taken and gets that run's result: the ring captures it, clears START and sets BIST_DONE, and no run of its own is made. The filter domain holds its acknowledge until BIST_DONE comes back, and the ring takes an acknowledge that is high after its reset as a rising edge, so the result is captured and BIST_DONE reads 1, however long the reset. In release 1.0 a run whose acknowledge rose less than about two ring cycles after the reset's release, or during the reset, was not captured.
      - dbf_ring, u_sync_bist_ack (reset to 0), bist_ack_last and bist_ack_rise. dbf_ctrl, u_sync_bist_captured.
      - bist_fault (ring reset released in 1.25 ns steps from 31.25 ns before the acknowledge to 31.25 ns after, at two phases, and three releases earlier in the run)
    * - Both resets
-     - Each domain as in the rows above. The active registers hold their defaults and no request is pending.
-     - dbf_reset_sync in each domain
-     - resets
+     - Each domain as in the rows above. The active registers hold their defaults and no request is pending. Every level between the domains falls at once with its reset input, so a request from before the resets is never taken, with both at their minimum in either order and at any phase of the clocks.
+     - dbf_reset_sync in each domain. dbf_ring, commit_req, bist_req and bist_done. dbf_ctrl, commit_ack and bist_ack. dbf_axis_in, errors.
+     - resets. A COMMIT waiting for a frame's end, and power-up from random states: port bench, both_resets.
 
 Resets
 ------
@@ -276,7 +276,7 @@ Event             What is seen
 rst_n falls       From the first clk edge with rst_n low, s_axis_tready and m_axis_tvalid are low.
 rst_n rises       Let R be the first clk edge that samples rst_n high. s_axis_tready goes high at edge R+2, so the first transfer can be taken at edge R+3.
 ring_rst_n falls  From the first ring_clk edge with ring_rst_n low, ring_out_valid is low.
-ring_rst_n rises  Let R be the first ring_clk edge that samples ring_rst_n high. The node takes and answers packets from edge R+2 on. STATUS shows BUSY and BIST_BUSY for the first two cycles after that, until the acknowledges from the filter domain have been resampled.
+ring_rst_n rises  Let R be the first ring_clk edge that samples ring_rst_n high. Packets sampled at edges R and R+1 are lost, and the node takes and answers packets from edge R+2 on. In the answers at edges R+2 and R+3, STATUS shows BUSY and BIST_BUSY, until the acknowledges from the filter domain have been resampled, and bits 8 to 11 read 0.
 ================  ===========================================================================================================================================================================================================================================================
 
 Scan

@@ -60,7 +60,7 @@ boundary pixel, M = 0 or M < MASS_FLOOR  0, 0
 boundary pixel otherwise                 q, c_c
 =======================================  ========================
 
-M = 0 gives an invalid pixel whatever MASS_FLOOR holds, so the divider result is never used for M = 0. An output with confidence 0 is invalid, and every invalid output this block makes has depth 0.
+M = 0 gives an invalid pixel whatever MASS_FLOOR holds, so the divider result is never used for M = 0. An output with confidence 0 is invalid. The outputs that the block invalidates (an INVALID centre, padding included, and a boundary pixel with M = 0 or under the mass floor) have depth 0. A centre with confidence 0 and INVALID clear leaves with its own depth (d_c or q) and confidence 0.
 
 Pipeline and latency
 --------------------
@@ -121,18 +121,19 @@ Head pixel                     Action                                           
 between frames, with TUSER     forwarded as (0, 0); the frame starts
 between frames, without TUSER  dropped                                                                                    NO_FRAME_START
 in a frame, without TUSER      forwarded as (r, c)
-TLAST at c < W-1               forwarded as (r, c), then padding pixels (r, c+1) to (r, W-1) in the following cycles      SHORT_LINE
+TLAST at c < W-1               forwarded as (r, c), then padding pixels (r, c+1) to (r, W-1) in the following cycles,     SHORT_LINE
+                               as the guard allows
 no TLAST at c = W-1            forwarded as (r, W-1); later pixels are dropped up to and including the next with TLAST    LONG_LINE
 TUSER inside a frame           kept at the head; padding pixels fill the frame up to (H-1, W-1), one a cycle starting in  EARLY_FRAME
-                               this cycle; the pixel then starts the next frame
+                               this cycle as the guard allows; the pixel then starts the next frame
 =============================  =========================================================================================  ==============
 
-A padding pixel has depth 0, amplitude 0, confidence 0 and the INVALID flag set, so it is an inactive tap and its own output is invalid. Dropping after a long line ends at a pixel with TLAST, or earlier at a pixel with TUSER, which is then handled as above. Pixels dropped there set no other bit. A frame ends in the cycle that forwards (H-1, W-1), and the stage is between frames from the next cycle. Extra lines after the last one are dropped between frames, which covers too many lines.
+A padding pixel has depth 0, amplitude 0, confidence 0 and the INVALID flag set, so it is an inactive tap and its own output is invalid. Dropping after a long line ends at a pixel with TLAST, or earlier at a pixel with TUSER, which is then handled as above. Pixels dropped there set no other bit, also after the last line of a frame. A frame ends in the cycle that forwards (H-1, W-1), and the stage is between frames from the next cycle. Extra lines after the last one are dropped between frames, which covers too many lines.
 
 Next-frame guard
 ~~~~~~~~~~~~~~~~
 
-The next frame's first two rows are written into line slots that the drain of the previous frame still reads (see below). With T the forward of the previous frame's last pixel and W its width, the stage forwards pixel (1, c) of the next frame no earlier than cycle T+W+c, and pixel (2, 0) no earlier than cycle T+2W+1. A next frame of equal or greater width that follows at once meets both bounds on its own, so back-to-back frames of one width keep one pixel per cycle. A narrower frame of width W' waits about 2(W - W') cycles in all. While the head waits the FIFO fills and s_axis_tready falls.
+The next frame's first two rows are written into line slots that the drain of the previous frame still reads (see below). With T the forward of the previous frame's last pixel and W its width, the stage forwards pixel (1, c) of the next frame no earlier than cycle T+W+c, and pixel (2, 0) no earlier than cycle T+2W+1. Padding pixels of rows 1 and 2 are held in the same way. A next frame of equal or greater width that follows at once meets both bounds on its own, so back-to-back frames of one width keep one pixel per cycle. A narrower frame of width W' waits about 2(W - W') cycles in all. While the head waits the FIFO fills and s_axis_tready falls, so across a change to a narrower frame the block takes fewer than one pixel per cycle.
 
 Line buffer
 -----------
@@ -206,7 +207,7 @@ MASS_FLOOR                  as the first window enters P9
 WIDTH, HEIGHT (window)      with each centre: the window masks every centre with its own frame's geometry
 ==========================  ====================================================================================
 
-When the take finds the pipeline empty (no shift owed, no drain and no window in P0 to P17), or the pipeline becomes empty before the new frame's first window, every stage loads at once. So a set committed before the first frame or in a gap between bursts applies to the next frame, and BUSY falls about five ring cycles after the take, without waiting for pixels. The error status bits clear on the take.
+When the take finds the pipeline empty (no shift owed, no drain and no window in P0 to P17), or the pipeline becomes empty before the new frame's first window, every stage loads at once. So a set committed before the first frame or in a gap between bursts applies to the next frame, and BUSY falls about six ring cycles after the take, without waiting for pixels. The error status bits clear 32 clk cycles after the take, so that an error just before the take still passes the ring domain's synchronizer. A bit whose error comes again in the take's cycle or later stays set.
 
 The request is sampled in every cycle between frames, and the take decides every load for the next frame in that one cycle. A request that becomes visible after the next frame's first pixel waits for the following frame.
 
@@ -251,17 +252,19 @@ Resets
 
 Each clock domain has a reset synchronizer in ``dbf_reset_sync``. Its first two stages assert at once with the reset input and release on the clock. Flip-flops outside the synchronizers reset synchronously or not at all, so every one can become a scan cell.
 
+A flip-flop that resets synchronously keeps its value until the first clock edge in reset, up to a ring_clk period (10 ns) after ring_rst_n falls, while a clk reset at its minimum ends within about 5 ns. Every level that crosses between the domains is therefore ANDed with its own domain's synchronizer output, which falls at once with the reset input: PENDING, START and BIST_DONE towards the filter domain, and both acknowledges and the stream error bits towards the ring. The other domain never samples one of them from before the reset, whatever the order and phase of the two resets and clocks. In the ring domain the same output also closes the clock gates of the shadow registers, so a write sampled on the first edge of a ring reset, whose packet is lost, changes nothing.
+
 In the filter domain the port flops (s_axis_tready, m_axis_tvalid) reset from the synchronizer output, and all other logic from one more stage. So the ports close on the first edge of reset, and a transfer completed on that edge still reaches live logic before the logic resets on the next edge. No transfer is taken while the logic behind the port is in reset. On release the logic leaves reset one edge after the ports, one edge before the first transfer can be taken. The ring domain has no handshake and uses one reset for all its flops.
 
 ================  ==========================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================
 Reset             Effect
 ================  ==========================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================
-rst_n alone       Every frame in flight is lost and the input stage is between frames. The active registers return to their defaults and the error bits clear. Both acknowledges fall. A COMMIT not yet taken (PENDING still high) is taken again once the reset ends. A set already taken, whose PENDING has fallen, is lost and must be committed again. A BIST run in progress is lost and, with START still high, runs again from 32 cycles after the reset. A run whose acknowledge the ring has seen is captured once and not run again. The BIST result register keeps its last value.
+rst_n alone       Every frame in flight is lost and the input stage is between frames. The active registers return to their defaults and the error bits clear. Both acknowledges fall. A COMMIT not yet taken (PENDING still high) is taken again once the reset ends, in cycle R+4 at the earliest (R as in the interface note). It applies to the first frame after the reset when that frame's first pixel is taken at edge R+4 or later, and otherwise to the frame after. A set already taken, whose PENDING has fallen, is lost and must be committed again. A BIST run in progress is lost and, with START still high, runs again from 32 cycles after the reset. A run whose acknowledge the ring has seen is captured once and not run again. The BIST result register keeps its last value.
 ring_rst_n alone  PENDING, START, BIST_DONE, BIST_RESULT, REFUSED and GEOMETRY_ERROR clear. The shadow registers keep their data. A set that the filter domain has taken is still loaded in full, and the ring stays BUSY until the filter domain's acknowledge has fallen. A COMMIT not yet taken may or may not be applied, so software commits again after a ring reset. A BIST run in progress completes and its result is captured. BIST_BUSY reads 0 meanwhile, because the ring no longer holds START, and BIST_DONE reads 1 once the result arrives.
 both              Each domain as above. The active registers hold their defaults and no request is pending.
 ================  ==========================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================================
 
-Each reset must stay low for at least four cycles of its own clock, with the clock running. Four cycles cover the two synchronizer stages, the staged release of the filter logic and one cycle of margin. No longer reset is needed, because every flop clears in one edge and the handshakes resample their partner's level after the reset. In shift mode test_mode holds both resets inactive.
+Each reset must stay low for at least four cycles of its own clock, with the clock running. Four cycles cover the two synchronizer stages, the staged release of the filter logic and one cycle of margin. No longer reset is needed, because every flop clears in one edge, the crossing levels fall at once with the reset input, and the handshakes resample their partner's level after the reset. In shift mode test_mode holds both resets inactive.
 
 Clocks and test
 ---------------

@@ -32,6 +32,23 @@ Release 1.1 added steps to three runs through the bench patch of eco1, now folde
 
 On the 1.0 RTL these steps fail in 12 of 50 clk steps and 42 of 54 ring steps (run 16, ``make eco1-bench-fails`` at the release commit of 1.1). On the 1.1 RTL, and on the RTL of release 2.0 at 833 ps, every step passes.
 
+Port bench
+----------
+
+The port bench (tests/ports/, ``make port-bench``) is a second testbench of the same top, run by the project rather than by sign-off, because the locked bench already holds the twelve runs that sign-off allows. It drives the ports only and compares the block with itself: a golden output frame is captured in the same run after a long, clean reset with the default settings. Verilator builds it with random initial values, and both reset pins fall 0.1 ns after time 0, as silicon sees a level.
+
+================  ==============================================================================================================
+Run               What it covers
+================  ==============================================================================================================
+both_resets       a COMMIT waiting for the end of an open frame, then both resets at their minimum, falling 0.3 to 9.7 ns after a ring edge (0.4 ns steps) at three clk phases, in three orders (216 points). PENDING and bits 8 to 11 must read 0, and the first rows of a default frame must equal the golden frame, cycle for cycle
+power_up          both resets low before the clocks start, released after four edges of each clock, clk first or ring_clk first, eight random start states each. The first default frame must equal the golden frame
+last_line_error   WIDTH 64 to 94, HEIGHT 8, a last line one to three pixels long, one to ten pixels short, or TUSER on (7, W-1), with a COMMIT waiting. The bit must read 1 in at least one STATUS read (one a ring cycle), and 0 at the end
+ring_reset_write  a write to each of seven shadow registers sampled on the first edge of a ring reset (0.3 to 9.7 ns before it, three reset timings, held four to six cycles, 504 points). The old value must read back
+width_mix         frames of 320 x 240 and 160 x 120, A B A B A, with the source valid in every cycle. Each narrowing must hold s_axis_tready low for exactly 2(W - W') cycles and each widening for none, and every output frame must be complete
+================  ==============================================================================================================
+
+Every check is also run once with its expected value spoiled and must fail on it. ``make port-bench-fails`` runs the bench on the RTL of release 2.0 (commit 9c10598), where both_resets, last_line_error and ring_reset_write must fail, and at least one power-up (run 22a).
+
 Own checks
 ----------
 
@@ -39,6 +56,7 @@ Sign-off is the ``signoff`` command. These project scripts cover what it does no
 
 - scripts/check_floorplan.tcl: utilization over the L (fill left out, so that a final layout is judged as a placed one), the notch, pin edges, SRAM orientation, scan chains and enables, flops outside the chains that the scan plan does not list (the spare flops are listed), the spare cells (count, groups, inputs tied, outputs open, dont_touch, placed, supplies), routing layers, SLVT share. ``make check-floorplan-fails`` shows it failing on settings that route signals on M9, and on a database with one plain flop added outside the chains.
 - scripts/scan_shift.sh: traces every chain in a netlist and shifts an LFSR pattern through all eight in shift mode. ``make scan-shift-fails`` shows it failing on a cut link and on a scan enable tied low.
+- scripts/port_bench.sh: the port bench above.
 - scripts/four_state.sh: an Icarus run in which no control output may be unknown after minimum-length resets. ``make four-state-fails`` shows it failing with a reset left undriven.
 - scripts/module_equiv.py: proves the synthesized divider (u_div) and adder trees (u_tree) equal to their RTL modules with Yosys, by induction eight cycles deep, with the clock gates modelled as plain gates on both sides. It stood in for the sign-off ``rtl`` item while that item could not pair the divider's registers (runs 08 to 10), and it is kept beside it. ``make module-equiv-fails`` shows the proof failing when two divider flops swap their inputs.
 - scripts/chip_harness.tcl: reads the hand-off LEF and Liberty into a small top, places dbf as a macro and compares every port's setup slack at SS and hold slack at FF with the flat netlist's under the same SDC, within 5 ps. ``make handoff-check-fails`` shows it failing on a Liberty with one arc removed and on a LEF pin moved to the notch edge.

@@ -74,6 +74,7 @@ module dbf
   logic [7:0] bist_result;
   logic [3:0] stream_errors;
   logic       take;
+  logic       errors_clear;
   logic       apply_pending;
   logic       apply_all;
   logic       stop;
@@ -107,6 +108,7 @@ module dbf
     .stop           (stop),
     .stop_next      (stop_next),
     .take           (take),
+    .errors_clear   (errors_clear),
     .shadow_width   (shadow_width),
     .shadow_height  (shadow_height),
     .between_frames (between_frames),
@@ -300,6 +302,7 @@ module dbf
   dbf_ctrl u_ctrl (
     .clk            (clk),
     .rst_n          (logic_rst_n),
+    .port_rst_n     (port_rst_n),
     .commit_req     (commit_req),
     .commit_ack     (commit_ack),
     .bist_req       (bist_req),
@@ -310,6 +313,7 @@ module dbf
     .linebuf_idle   (linebuf_idle),
     .marker         (marker),
     .take           (take),
+    .errors_clear   (errors_clear),
     .apply_pending  (apply_pending),
     .apply_all      (apply_all),
     .stop           (stop),

@@ -13,10 +13,11 @@ module dbf_axis_in
   input  logic                stop,               // BIST stop in force this cycle
   input  logic                stop_next,          // and in the next one
   input  logic                take,
+  input  logic                errors_clear,       // 32 cycles after the take
   input  logic [COL_W-1:0]    shadow_width,
   input  logic [ROW_W-1:0]    shadow_height,
   output logic                between_frames,
-  output logic [3:0]          errors,             // NO_FRAME_START, EARLY_FRAME, LONG_LINE, SHORT_LINE
+  output logic [3:0]          errors,             // NO_FRAME_START, EARLY_FRAME, LONG_LINE, SHORT_LINE, low in reset
   output logic [AMP_W-1:0]    amplitude,
   input  logic [WA_W-1:0]     amp_weight,
   output logic                fwd_valid,
@@ -290,14 +291,28 @@ module dbf_axis_in
   end
 
   // ERRORS
-  // An error seen in the take cycle itself is kept, so none is lost.
+  // A take clears the bits only 32 cycles later, so that an error just before it stays up
+  // long enough for the ring domain's synchronizer. Bits set again from the take's cycle
+  // on belong to the new set and stay.
+  logic [3:0] error_set;
+  logic [3:0] error_bits;
+  logic [3:0] errors_since_take;
+
+  assign error_set = {set_no_start, set_early, set_long, set_short};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      errors <= '0;
+      error_bits        <= '0;
+      errors_since_take <= '0;
     end else begin
-      errors <= (take ? 4'b0000 : errors) | {set_no_start, set_early, set_long, set_short};
+      error_bits        <= (errors_clear ? error_bits & errors_since_take : error_bits) | error_set;
+      errors_since_take <= (take ? 4'b0000 : errors_since_take) | error_set;
     end
   end
+
+  // Forced low from the moment the reset pin falls, as the ring domain may sample them
+  // before the first clock edge in reset.
+  assign errors = error_bits & {4{port_rst_n}};
 
   // FORWARD
   assign amplitude      = head_data[23:12];

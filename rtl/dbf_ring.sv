@@ -19,11 +19,11 @@ module dbf_ring
   output logic [3:0]                                      shadow_amp_shift,
   output logic [TABLE_SIZE-1:0][WA_W-1:0]                 shadow_amp_table,
   output logic [CLASS_MAX-1:0][TABLE_SIZE-1:0][WR_W-1:0]  shadow_range_table,   // rows past the last class tie to 0
-  output logic                                            commit_req,           // PENDING
+  output logic                                            commit_req,           // PENDING, low in reset
   input  logic                                            commit_ack,
-  output logic                                            bist_req,             // START
+  output logic                                            bist_req,             // START, low in reset
   input  logic                                            bist_ack,
-  output logic                                            bist_done,            // BIST_DONE
+  output logic                                            bist_done,            // BIST_DONE, low in reset
   input  logic [7:0]                                      bist_result,
   input  logic [3:0]                                      stream_errors
 );
@@ -190,6 +190,9 @@ module dbf_ring
   end
 
   // WRITE DECISIONS
+  logic pending;
+  logic start_pending;
+  logic bist_captured;
   logic busy;
   logic bist_busy;
   logic geometry_bad;
@@ -203,8 +206,8 @@ module dbf_ring
   logic write_refused;
   logic shadow_write;
 
-  assign busy      = commit_req | commit_ack_sync | (commit_settle != 2'd0);
-  assign bist_busy = bist_req | bist_ack_sync | (bist_settle != 2'd0);
+  assign busy      = pending | commit_ack_sync | (commit_settle != 2'd0);
+  assign bist_busy = start_pending | bist_ack_sync | (bist_settle != 2'd0);
 
   assign geometry_bad = shadow_width[0]
                       | (shadow_width < COL_W'(WIDTH_MIN))
@@ -221,7 +224,9 @@ module dbf_ring
   assign start_refused  = start_action & bist_busy;
   assign shadow_refused = write_request & hit_shadow & busy;
   assign write_refused  = commit_refused | start_refused | shadow_refused;
-  assign shadow_write   = write_request & hit_shadow & ~busy;
+  // The reset term keeps a write sampled by the reset's first edge, whose packet is lost, out
+  // of the shadow words: rst_n falls with ring_rst_n, and busy only clears at that edge.
+  assign shadow_write   = write_request & hit_shadow & ~busy & rst_n;
 
   // HANDSHAKE LEVELS AND STICKY BITS
   // A refusal in the same write as CLEAR wins, so the write that was refused
@@ -232,25 +237,25 @@ module dbf_ring
 
   always_ff @(posedge ring_clk) begin
     if (!rst_n) begin
-      commit_req       <= 1'b0;
-      bist_req         <= 1'b0;
-      bist_done        <= 1'b0;
+      pending          <= 1'b0;
+      start_pending    <= 1'b0;
+      bist_captured    <= 1'b0;
       bist_result_held <= '0;
       refused          <= 1'b0;
       geometry_error   <= 1'b0;
     end else begin
       if (commit_action & ~commit_refused) begin
-        commit_req <= 1'b1;
+        pending <= 1'b1;
       end else if (commit_ack_rise) begin
-        commit_req <= 1'b0;
+        pending <= 1'b0;
       end
 
       if (start_action & ~start_refused) begin
-        bist_req  <= 1'b1;
-        bist_done <= 1'b0;
+        start_pending <= 1'b1;
+        bist_captured <= 1'b0;
       end else if (bist_ack_rise) begin
-        bist_req  <= 1'b0;
-        bist_done <= 1'b1;
+        start_pending <= 1'b0;
+        bist_captured <= 1'b1;
       end
 
       // The result has held still since before the acknowledge rose.
@@ -282,11 +287,19 @@ module dbf_ring
     geometry_error,
     refused,
     ~bist_busy & (|bist_result_held),
-    ~bist_busy & bist_done,
+    ~bist_busy & bist_captured,
     bist_busy,
     busy,
-    commit_req
+    pending
   };
+
+  // LEVELS TO THE FILTER DOMAIN
+  // The flops clear only on a ring_clk edge, up to a ring period after ring_rst_n falls, and
+  // a filter domain reset at its minimum ends well before that. The levels are therefore
+  // forced low by rst_n, which asserts at once, so no request from before the reset is taken.
+  assign commit_req = pending & rst_n;
+  assign bist_req   = start_pending & rst_n;
+  assign bist_done  = bist_captured & rst_n;
 
   // SHADOW REGISTERS
   // Each word loads through its own clock gate, opened by its write strobe.

@@ -24,6 +24,9 @@ check model python3 -m pytest -q tests/test_model.py
 # RTL, BENCH AND MUTANTS
 check function signoff run signoff/dbf_1200.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/signoff/ci-function
 
+# PORT RUNS ON THE RTL
+check port-bench make --no-print-directory port-bench
+
 # FLOW THROUGH PLACEMENT AND REPAIR
 check flow make --no-print-directory placed THREADS="$threads"
 

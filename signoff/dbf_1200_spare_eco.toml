@@ -35,22 +35,24 @@ reason = "test_mode holds both synchronized resets inactive, so the raw resets r
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring*commit_req*", "u_ring*bist_req*"]
+from = ["u_ring*pending*"]
 to = ["u_ctrl*u_sync_commit*stage1*", "u_ctrl*u_sync_bist/stage1*"]
-gated_by = ["u_ctrl*bist_held*"]
-reason = "PENDING and START levels of the commit and BIST handshakes into clk; the START synchronizer stays in reset for 32 cycles after a clk reset"
+gated_by = ["u_ctrl*bist_held*", "u_ring_reset_sync*stage2*"]
+reason = "PENDING and START levels of the commit and BIST handshakes into clk, forced low by the ring reset as it asserts; the START synchronizer stays in reset for 32 cycles after a clk reset"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring*bist_done*"]
+from = ["u_ring*bist_captured*"]
 to = ["u_ctrl*u_sync_bist_captured*stage1*"]
-reason = "BIST_DONE level back into clk, on which the filter domain lowers its BIST acknowledge"
+gated_by = ["u_ring_reset_sync*stage2*"]
+reason = "BIST_DONE level back into clk, on which the filter domain lowers its BIST acknowledge, forced low by the ring reset as it asserts"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ctrl*commit_ack*", "u_ctrl*bist_ack*", "u_axis_in*errors[*"]
+from = ["u_ctrl*commit_ack*", "u_ctrl*bist_ack*", "u_axis_in*error_bits*"]
 to = ["u_ring*u_sync_commit_ack*stage1*", "u_ring*u_sync_bist_ack*stage1*", "u_ring*u_sync_errors*stage1*"]
-reason = "acknowledge levels of both handshakes and the sticky stream error bits into ring_clk"
+gated_by = ["u_reset_sync*stage2*"]
+reason = "acknowledge levels of both handshakes and the sticky stream error bits into ring_clk, forced low by the clk reset as it asserts"
 
 [[crossing]]
 scheme = "qualified"
