@@ -37,46 +37,46 @@ set_load 10 [all_outputs]
 # the other outputs, of the clock that each port is timed against.
 # The clock tree is built, so every clock is propagated, as at_mean_arrival sets them on the final layout.
 set_propagated_clock [get_clocks {clk ring_clk}]
-# clk budgets count from the clock at u_div/g_digit[0].g_carry.divisor_q[0]$_DFF_P_/CLK: 188.677907 ps late and 163.176709 ps early at FF.
+# clk budgets count from the clock at u_weight/g_tap[0].u_tap/sum_p5[5]$_DFF_P_/CLK: 186.473893 ps late and 161.789111 ps early at FF.
 # As the sign-off times them, -max counts from the late arrival and -min from the early one: input delays add it, output delays take it off.
 set pixel_inputs [get_ports {s_axis_tvalid s_axis_tuser s_axis_tlast s_axis_tdata[*]}]
-set_input_delay -clock clk -max 526.042907 $pixel_inputs
-set_input_delay -clock clk -min 163.176709 $pixel_inputs
-set_output_delay -clock clk -max 148.687093 [get_ports s_axis_tready]
-set_output_delay -clock clk -min -163.176709 [get_ports s_axis_tready]
+set_input_delay -clock clk -max 523.838893 $pixel_inputs
+set_input_delay -clock clk -min 161.789111 $pixel_inputs
+set_output_delay -clock clk -max 150.891107 [get_ports s_axis_tready]
+set_output_delay -clock clk -min -161.789111 [get_ports s_axis_tready]
 
 # CLK: PIXEL OUTPUT
-set_output_delay -clock clk -max 223.657093 [get_ports m_axis_*]
-set_output_delay -clock clk -min -163.176709 [get_ports m_axis_*]
+set_output_delay -clock clk -max 225.861107 [get_ports m_axis_*]
+set_output_delay -clock clk -min -161.789111 [get_ports m_axis_*]
 
 # CLK: SCAN AND TEST
 set clk_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set clk_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay -clock clk -max 526.042907 [concat $clk_scan_in [get_ports {scan_en test_mode}]]
-set_input_delay -clock clk -min 163.176709 [concat $clk_scan_in [get_ports {scan_en test_mode}]]
-set_output_delay -clock clk -max 223.657093 $clk_scan_out
-set_output_delay -clock clk -min -163.176709 $clk_scan_out
+set_input_delay -clock clk -max 523.838893 [concat $clk_scan_in [get_ports {scan_en test_mode}]]
+set_input_delay -clock clk -min 161.789111 [concat $clk_scan_in [get_ports {scan_en test_mode}]]
+set_output_delay -clock clk -max 225.861107 $clk_scan_out
+set_output_delay -clock clk -min -161.789111 $clk_scan_out
 
 # RING_CLK: RING
-# ring_clk budgets count from the clock at u_ring/g_amp[6].entries[15]$_DFF_P_/CLK: 149.516067 ps late and 128.836470 ps early at FF.
+# ring_clk budgets count from the clock at u_ring/g_class[2].g_used.g_word[3].entries[13]$_DFF_P_/CLK: 127.913139 ps late and 110.047430 ps early at FF.
 # As the sign-off times them, -max counts from the late arrival and -min from the early one: input delays add it, output delays take it off.
-set_input_delay -clock ring_clk -max 5149.516067 [get_ports {ring_in_valid ring_in_data[*]}]
-set_input_delay -clock ring_clk -min 128.836470 [get_ports {ring_in_valid ring_in_data[*]}]
-set_output_delay -clock ring_clk -max 4850.483933 [get_ports {ring_out_valid ring_out_data[*]}]
-set_output_delay -clock ring_clk -min -128.836470 [get_ports {ring_out_valid ring_out_data[*]}]
+set_input_delay -clock ring_clk -max 5127.913139 [get_ports {ring_in_valid ring_in_data[*]}]
+set_input_delay -clock ring_clk -min 110.047430 [get_ports {ring_in_valid ring_in_data[*]}]
+set_output_delay -clock ring_clk -max 4872.086861 [get_ports {ring_out_valid ring_out_data[*]}]
+set_output_delay -clock ring_clk -min -110.047430 [get_ports {ring_out_valid ring_out_data[*]}]
 
 # RING_CLK: SCAN
-set_input_delay -clock ring_clk -max 4199.516067 [get_ports {scan_in[7]}]
-set_input_delay -clock ring_clk -min 128.836470 [get_ports {scan_in[7]}]
-set_output_delay -clock ring_clk -max 4800.483933 [get_ports {scan_out[7]}]
-set_output_delay -clock ring_clk -min -128.836470 [get_ports {scan_out[7]}]
+set_input_delay -clock ring_clk -max 4177.913139 [get_ports {scan_in[7]}]
+set_input_delay -clock ring_clk -min 110.047430 [get_ports {scan_in[7]}]
+set_output_delay -clock ring_clk -max 4822.086861 [get_ports {scan_out[7]}]
+set_output_delay -clock ring_clk -min -110.047430 [get_ports {scan_out[7]}]
 
 # RESETS
 # The resets carry no port budget, since the bounds below time them.
-set_input_delay -clock clk -max 188.677907 [get_ports rst_n]
-set_input_delay -clock clk -min 163.176709 [get_ports rst_n]
-set_input_delay -clock ring_clk -max 149.516067 [get_ports ring_rst_n]
-set_input_delay -clock ring_clk -min 128.836470 [get_ports ring_rst_n]
+set_input_delay -clock clk -max 186.473893 [get_ports rst_n]
+set_input_delay -clock clk -min 161.789111 [get_ports rst_n]
+set_input_delay -clock ring_clk -max 127.913139 [get_ports ring_rst_n]
+set_input_delay -clock ring_clk -min 110.047430 [get_ports ring_rst_n]
 # rst_n asserts asynchronously into its reset synchronizer: bound the wire.
 set_max_delay 833 -ignore_clock_latency -from [get_ports rst_n]
 # rst_n asserts asynchronously into its reset synchronizer: no removal check.

@@ -37,46 +37,46 @@ set_load 10 [all_outputs]
 # the other outputs, of the clock that each port is timed against.
 # The clock tree is built, so every clock is propagated, as at_mean_arrival sets them on the final layout.
 set_propagated_clock [get_clocks {clk ring_clk}]
-# clk budgets count from the clock at u_div/g_digit[0].g_carry.remainder_q[1]$_DFF_P_/CLK: 230.049716 ps late and 198.312673 ps early at TT.
+# clk budgets count from the clock at u_weight/g_row[2].row[47]$_SDFF_PN0_/CLK: 228.010847 ps late and 197.540582 ps early at TT.
 # As the sign-off times them, -max counts from the late arrival and -min from the early one: input delays add it, output delays take it off.
 set pixel_inputs [get_ports {s_axis_tvalid s_axis_tuser s_axis_tlast s_axis_tdata[*]}]
-set_input_delay -clock clk -max 567.414716 $pixel_inputs
-set_input_delay -clock clk -min 198.312673 $pixel_inputs
-set_output_delay -clock clk -max 107.315284 [get_ports s_axis_tready]
-set_output_delay -clock clk -min -198.312673 [get_ports s_axis_tready]
+set_input_delay -clock clk -max 565.375847 $pixel_inputs
+set_input_delay -clock clk -min 197.540582 $pixel_inputs
+set_output_delay -clock clk -max 109.354153 [get_ports s_axis_tready]
+set_output_delay -clock clk -min -197.540582 [get_ports s_axis_tready]
 
 # CLK: PIXEL OUTPUT
-set_output_delay -clock clk -max 182.285284 [get_ports m_axis_*]
-set_output_delay -clock clk -min -198.312673 [get_ports m_axis_*]
+set_output_delay -clock clk -max 184.324153 [get_ports m_axis_*]
+set_output_delay -clock clk -min -197.540582 [get_ports m_axis_*]
 
 # CLK: SCAN AND TEST
 set clk_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set clk_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay -clock clk -max 567.414716 [concat $clk_scan_in [get_ports {scan_en test_mode}]]
-set_input_delay -clock clk -min 198.312673 [concat $clk_scan_in [get_ports {scan_en test_mode}]]
-set_output_delay -clock clk -max 182.285284 $clk_scan_out
-set_output_delay -clock clk -min -198.312673 $clk_scan_out
+set_input_delay -clock clk -max 565.375847 [concat $clk_scan_in [get_ports {scan_en test_mode}]]
+set_input_delay -clock clk -min 197.540582 [concat $clk_scan_in [get_ports {scan_en test_mode}]]
+set_output_delay -clock clk -max 184.324153 $clk_scan_out
+set_output_delay -clock clk -min -197.540582 $clk_scan_out
 
 # RING_CLK: RING
-# ring_clk budgets count from the clock at u_ring/g_class[0].g_used.g_word[4].entries[12]$_DFF_P_/CLK: 180.651592 ps late and 155.257294 ps early at TT.
+# ring_clk budgets count from the clock at u_ring/g_class[2].g_used.g_word[2].entries[3]$_DFF_P_/CLK: 157.698646 ps late and 135.125828 ps early at TT.
 # As the sign-off times them, -max counts from the late arrival and -min from the early one: input delays add it, output delays take it off.
-set_input_delay -clock ring_clk -max 5180.651592 [get_ports {ring_in_valid ring_in_data[*]}]
-set_input_delay -clock ring_clk -min 155.257294 [get_ports {ring_in_valid ring_in_data[*]}]
-set_output_delay -clock ring_clk -max 4819.348408 [get_ports {ring_out_valid ring_out_data[*]}]
-set_output_delay -clock ring_clk -min -155.257294 [get_ports {ring_out_valid ring_out_data[*]}]
+set_input_delay -clock ring_clk -max 5157.698646 [get_ports {ring_in_valid ring_in_data[*]}]
+set_input_delay -clock ring_clk -min 135.125828 [get_ports {ring_in_valid ring_in_data[*]}]
+set_output_delay -clock ring_clk -max 4842.301354 [get_ports {ring_out_valid ring_out_data[*]}]
+set_output_delay -clock ring_clk -min -135.125828 [get_ports {ring_out_valid ring_out_data[*]}]
 
 # RING_CLK: SCAN
-set_input_delay -clock ring_clk -max 4230.651592 [get_ports {scan_in[7]}]
-set_input_delay -clock ring_clk -min 155.257294 [get_ports {scan_in[7]}]
-set_output_delay -clock ring_clk -max 4769.348408 [get_ports {scan_out[7]}]
-set_output_delay -clock ring_clk -min -155.257294 [get_ports {scan_out[7]}]
+set_input_delay -clock ring_clk -max 4207.698646 [get_ports {scan_in[7]}]
+set_input_delay -clock ring_clk -min 135.125828 [get_ports {scan_in[7]}]
+set_output_delay -clock ring_clk -max 4792.301354 [get_ports {scan_out[7]}]
+set_output_delay -clock ring_clk -min -135.125828 [get_ports {scan_out[7]}]
 
 # RESETS
 # The resets carry no port budget, since the bounds below time them.
-set_input_delay -clock clk -max 230.049716 [get_ports rst_n]
-set_input_delay -clock clk -min 198.312673 [get_ports rst_n]
-set_input_delay -clock ring_clk -max 180.651592 [get_ports ring_rst_n]
-set_input_delay -clock ring_clk -min 155.257294 [get_ports ring_rst_n]
+set_input_delay -clock clk -max 228.010847 [get_ports rst_n]
+set_input_delay -clock clk -min 197.540582 [get_ports rst_n]
+set_input_delay -clock ring_clk -max 157.698646 [get_ports ring_rst_n]
+set_input_delay -clock ring_clk -min 135.125828 [get_ports ring_rst_n]
 # rst_n asserts asynchronously into its reset synchronizer: bound the wire.
 set_max_delay 833 -ignore_clock_latency -from [get_ports rst_n]
 # rst_n asserts asynchronously into its reset synchronizer: no removal check.

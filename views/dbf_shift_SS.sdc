@@ -35,31 +35,31 @@ set_load 10 [all_outputs]
 # CLK PORTS
 # The clock tree is built, so every clock is propagated, as at_mean_arrival sets them on the final layout.
 set_propagated_clock [get_clocks {clk ring_clk}]
-# clk budgets count from the clock at u_edge/mass_floor[4]$_SDFF_PN0_/CLK: 302.255194 ps late and 259.213207 ps early at SS.
+# clk budgets count from the clock at u_weight/g_tap[10].u_tap/sum_p5[0]$_SDFF_PN0_/CLK: 301.147442 ps late and 258.579936 ps early at SS.
 # As the sign-off times them, -max counts from the late arrival and -min from the early one: input delays add it, output delays take it off.
 set clk_inputs [get_ports {s_axis_tvalid s_axis_tuser s_axis_tlast s_axis_tdata[*] scan_en test_mode}]
 lappend clk_inputs {*}[get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set clk_outputs [get_ports {s_axis_tready m_axis_*}]
 lappend clk_outputs {*}[get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay -clock clk -max 5302.255194 $clk_inputs
-set_input_delay -clock clk -min 259.213207 $clk_inputs
-set_output_delay -clock clk -max 4697.744806 $clk_outputs
-set_output_delay -clock clk -min -259.213207 $clk_outputs
+set_input_delay -clock clk -max 5301.147442 $clk_inputs
+set_input_delay -clock clk -min 258.579936 $clk_inputs
+set_output_delay -clock clk -max 4698.852558 $clk_outputs
+set_output_delay -clock clk -min -258.579936 $clk_outputs
 
 # RING_CLK PORTS
-# ring_clk budgets count from the clock at u_ring/g_class[0].g_used.g_word[4].entries[14]$_DFF_P_/CLK: 235.736626 ps late and 201.516790 ps early at SS.
+# ring_clk budgets count from the clock at u_ring/g_class[3].g_used.g_word[5].entries[8]$_DFF_P_/CLK: 209.547588 ps late and 178.865576 ps early at SS.
 # As the sign-off times them, -max counts from the late arrival and -min from the early one: input delays add it, output delays take it off.
-set_input_delay -clock ring_clk -max 5235.736626 [get_ports {ring_in_valid ring_in_data[*] scan_in[7]}]
-set_input_delay -clock ring_clk -min 201.516790 [get_ports {ring_in_valid ring_in_data[*] scan_in[7]}]
-set_output_delay -clock ring_clk -max 4764.263374 [get_ports {ring_out_valid ring_out_data[*] scan_out[7]}]
-set_output_delay -clock ring_clk -min -201.516790 [get_ports {ring_out_valid ring_out_data[*] scan_out[7]}]
+set_input_delay -clock ring_clk -max 5209.547588 [get_ports {ring_in_valid ring_in_data[*] scan_in[7]}]
+set_input_delay -clock ring_clk -min 178.865576 [get_ports {ring_in_valid ring_in_data[*] scan_in[7]}]
+set_output_delay -clock ring_clk -max 4790.452412 [get_ports {ring_out_valid ring_out_data[*] scan_out[7]}]
+set_output_delay -clock ring_clk -min -178.865576 [get_ports {ring_out_valid ring_out_data[*] scan_out[7]}]
 
 # RESETS
 # The resets carry no port budget, since the bounds below time them.
-set_input_delay -clock clk -max 302.255194 [get_ports rst_n]
-set_input_delay -clock clk -min 259.213207 [get_ports rst_n]
-set_input_delay -clock ring_clk -max 235.736626 [get_ports ring_rst_n]
-set_input_delay -clock ring_clk -min 201.516790 [get_ports ring_rst_n]
+set_input_delay -clock clk -max 301.147442 [get_ports rst_n]
+set_input_delay -clock clk -min 258.579936 [get_ports rst_n]
+set_input_delay -clock ring_clk -max 209.547588 [get_ports ring_rst_n]
+set_input_delay -clock ring_clk -min 178.865576 [get_ports ring_rst_n]
 # rst_n asserts asynchronously into its reset synchronizer: bound the wire.
 set_max_delay 833 -ignore_clock_latency -from [get_ports rst_n]
 # rst_n asserts asynchronously into its reset synchronizer: no removal check.
