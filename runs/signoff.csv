@@ -30,19 +30,19 @@ dbf_1200,bench_pixels_per_cycle_narrower_far,0.8193
 dbf_1200,bench_pixels_per_cycle_wider,1
 dbf_1200,bench_workload_end_ns,36521.8
 dbf_1200,bench_workload_start_ns,679.062
-dbf_1200,cell_area_um2,6967.61
+dbf_1200,cell_area_um2,6771.64
 dbf_1200,core_area_um2,28069.3
 dbf_1200,die_area_um2,28836.9
 dbf_1200,excepted_endpoints,3160
 dbf_1200,exceptions,20
-dbf_1200,hold_slack_ns,0.006091
+dbf_1200,hold_slack_ns,0.007086
 dbf_1200,max_delays_ns,0.833
 dbf_1200,period_ns,0.833
-dbf_1200,power_mw,81.5334
-dbf_1200,setup_slack_ns,0.015157
-dbf_1200,synth_cells,46105
-dbf_1200,timed_endpoints,30006
-dbf_1200,wire_length_um,364235
+dbf_1200,power_mw,77.6076
+dbf_1200,setup_slack_ns,0.034332
+dbf_1200,synth_cells,46215
+dbf_1200,timed_endpoints,29346
+dbf_1200,wire_length_um,261159
 dbf_eco1,bench_cycles,43840
 dbf_eco1,bench_pixels_per_cycle,1
 dbf_eco1,bench_pixels_per_cycle_equal,1

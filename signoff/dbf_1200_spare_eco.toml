@@ -55,6 +55,21 @@ gated_by = ["u_reset_sync*stage2*"]
 reason = "acknowledge levels of both handshakes and the sticky stream error bits into ring_clk, forced low by the clk reset as it asserts"
 
 [[crossing]]
+scheme = "reset"
+from = ["u_ring_reset_sync*stage2*"]
+to = ["u_ctrl*u_sync_commit*stage1*", "u_ctrl*u_sync_bist/stage1*", "u_ctrl*u_sync_bist_captured*stage1*"]
+gated_by = ["u_ctrl*bist_held*"]
+modes = ["func"]
+reason = "the ring domain's synchronized reset forces PENDING, START and BIST_DONE low as it asserts, and reaches the filter domain only through their synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_sync*stage2*"]
+to = ["u_ring*u_sync_commit_ack*stage1*", "u_ring*u_sync_bist_ack*stage1*", "u_ring*u_sync_errors*stage1*"]
+modes = ["func"]
+reason = "the filter domain's synchronized reset forces both acknowledges and the stream error bits low as it asserts, and reaches the ring domain only through their synchronizers"
+
+[[crossing]]
 scheme = "qualified"
 from = [
   "u_ring*shadow_width*", "u_ring*shadow_height*", "u_ring*shadow_edge_threshold*", "u_ring*shadow_mass_floor*",
