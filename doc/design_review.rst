@@ -43,8 +43,8 @@ First review
    * - DR6
      - Back-to-back frames of alternating width lost two lines of cycles a frame to fill drains (0.952 pixel per cycle), and a late first pixel lost a line.
      - medium
-     - Drain lines shift every cycle. The next frame's first rows are written behind the drain, with s_axis_tready high. Only a narrower frame waits, about 2(W - W') cycles.
-     - ``backtoback`` (pixels per cycle for equal, wider, narrower and late cases); ``workload``
+     - Drain lines shift every cycle. The next frame's first rows are written behind the drain, with s_axis_tready high. Only a narrower frame waits, 2(W - W') cycles, which misses one pixel per cycle across such a change (listed open in the README).
+     - ``backtoback`` (pixels per cycle for equal, wider, narrower and late cases); ``workload``; port bench ``width_mix`` (0.99762 on alternating 320 x 240 and 160 x 120 frames, run 22a)
    * - DR7
      - One feed point a bump read 2.7% drop at 1.6 W/mm2, over the 2.4% limit. Eight SRAMs in two rows make about 3 W/mm2 with one bump per 5,000 um2 a rail.
      - high

@@ -3,12 +3,12 @@ Integration notes
 
 Dragonet-DBF goes into the headset SoC as one hard block. It is an L-shaped macro in ASAP7 with its own power grid up to M9, fed from the bump array above it. The chip connects it through the pixel stream from the time-of-flight engine, the valid-only stream to the registration block, the register ring, two resets and the scan ports. Ports, packets and registers are in the Dragonet-DBF interface note, and behaviour in the Dragonet-DBF specification.
 
-Every figure that comes from layout or simulation is collected in the table under Figures at the end. All of them come from run 21, the layout of release 2.0 and its sign-off, whose record is Run 21: release 2.0 signed off. Rules and sizes that the specification derives are quoted without a run.
+Every figure that comes from layout or simulation is collected in the table under Figures at the end. All of them come from run 22, the layout of release 2.1 and its sign-off, whose record is Run 22: release 2.1. Rules and sizes that the specification derives are quoted without a run.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views of release 2.0 from its layout and its sign-off run and writes them to ``build/dbf_1200/handoff/``. The small text views are committed under ``views/``, and the sign-off ``rebuilt`` check compares each committed view with the one just built and allows Liberty figures to differ by 1% or 0.5 ps. Only the views that the ``[[rebuilt]]`` entries of the sign-off configuration name are held equal, so a committed view that is missing there can go stale. The views of releases 1.0 and 1.1 stay at their release commits, c7ee233 (``views/``, release 1.0) and c873aba (``views/`` for 1.1 and ``views/1.0/`` for the 1.0 layout with the corrections of 1.1), and ``make release-1.0`` and ``make release-1.1`` rebuild them.
+``make handoff`` builds the views of release 2.1 from its layout and its sign-off run and writes them to ``build/dbf_1200/handoff/``. The small text views are committed under ``views/``, and the sign-off ``rebuilt`` check compares each committed view with the one just built and allows Liberty figures to differ by 1% or 0.5 ps. Only the views that the ``[[rebuilt]]`` entries of the sign-off configuration name are held equal, so a committed view that is missing there can go stale. The views of releases 1.0 and 1.1 stay at their release commits, c7ee233 (``views/``, release 1.0) and c873aba (``views/`` for 1.1 and ``views/1.0/`` for the 1.0 layout with the corrections of 1.1), and ``make release-1.0`` and ``make release-1.1`` rebuild them.
 
 .. list-table::
    :header-rows: 1
@@ -72,7 +72,7 @@ Sign-off computes static drop with ideal sources every 4 um along the M9 straps 
 Clocks and resets
 -----------------
 
-``clk`` runs at 833 ps (1.2 GHz) on the speed grade of release 2.0, and at 889 ps (1.125 GHz) on the part that takes the 1.x SDC on the same layout. ``ring_clk`` runs at 10 ns (100 MHz). The two clocks have no phase relation. Each root is a pin (clk on the west edge, ring_clk on the north edge) and feeds the block's own tree, so the chip delivers each clock to its pin only. The views carry 27 ps of setup and 8 ps of hold uncertainty on both clocks. The insertion delay from each pin to the registers is in the Figures table.
+``clk`` runs at 833 ps (1.2 GHz) on the speed grade of releases 2.0 and 2.1, and at 889 ps (1.125 GHz) on the part that takes the 1.x SDC on the same layout. ``ring_clk`` runs at 10 ns (100 MHz). The two clocks have no phase relation. Each root is a pin (clk on the west edge, ring_clk on the north edge) and feeds the block's own tree, so the chip delivers each clock to its pin only. The views carry 27 ps of setup and 8 ps of hold uncertainty on both clocks. The insertion delay from each pin to the registers is in the Figures table.
 
 Both resets are asynchronous and active low. Each domain has its own synchronizer in ``dbf_reset_sync``, so the chip needs none.
 
@@ -112,7 +112,7 @@ Streams and latency
 -------------------
 
 - s_axis_tready comes from a register and may fall for one cycle after any stop. A source that keeps s_axis_tvalid high sees one pixel taken per cycle within a frame and across frames of the same or greater width.
-- A narrower next frame waits about 2(W - W') cycles in all while the previous frame drains.
+- A narrower next frame waits 2(W - W') cycles in all while the previous frame drains, with s_axis_tready low, so the block takes fewer than one pixel per cycle there. On frames of 320 x 240 and 160 x 120 alternating A B A B A, with the source valid in every cycle, 268,800 pixels take 269,440 cycles (0.99762 pixel per cycle, port bench width_mix). This is the block's departure from the throughput clause.
 - START stops the stream after the current frame for the BIST run (see Memory BIST below).
 - m_axis has no ready. The registration block must take every valid cycle.
 
@@ -170,7 +170,7 @@ Restrictions
 Figures
 -------
 
-Every figure in this table comes from run 21 (release 2.0: the layout of commit f2080c9, whose ``make signoff`` from a clean checkout is run 21c and whose release run is run 21r; record Run 21: release 2.0 signed off) unless the row says otherwise. Power and IR drop are conservative estimates, for the reason given under Hand-off views, and paths through the SRAMs rest on the SRAM's typical view. Releases 1.0 and 1.1 keep their own figures at their release commits (run 15 for 1.0; run 16 for 1.1).
+Every figure in this table comes from run 22 (release 2.1: the layout of commit e2177b0, whose ``make signoff`` from a clean checkout is run 22c and whose release run is run 22r; record Run 22: release 2.1) unless the row says otherwise. Power and IR drop are conservative estimates, for the reason given under Hand-off views, and paths through the SRAMs rest on the SRAM's typical view. Releases 1.0, 1.1 and 2.0 keep their own figures at their release commits (run 15 for 1.0, run 16 for 1.1, run 21 for 2.0).
 
 .. list-table::
    :header-rows: 1
@@ -180,8 +180,8 @@ Every figure in this table comes from run 21 (release 2.0: the layout of commit 
      - Value
      - Source
    * - Sign-off
-     - SIGNOFF PASS, 29 checks, nothing pending (``--record`` run 21 and ``make signoff`` run 21c); the release run (``--release``) passes too
-     - runs 21, 21c and 21r
+     - SIGNOFF PASS, 29 checks, nothing pending (``make signoff`` run 22c); the release run (``--release``) passes too
+     - runs 22c and 22r
    * - West pins (clk to s_axis_tdata[31]), pin centres
      - x = 0, y from 78.78 to 89.87 um
      - views/dbf_pins.txt (equal to release 1.1's, ``make pin-compare``)
@@ -195,65 +195,68 @@ Every figure in this table comes from run 21 (release 2.0: the layout of commit 
      - y = 134.25 um, x from 98.36 to 127.50 um
      - views/dbf_pins.txt
    * - Setup slack, clk at SS
-     - +15.2 ps at 833 ps
-     - run 21
+     - +34.3 ps at 833 ps
+     - run 22
    * - Hold slack at FF
-     - +6.1 ps in func and shift
-     - run 21
+     - +7.1 ps in func and shift
+     - run 22
    * - Clock insertion delay, clk (mean at registers)
-     - 302 ps at SS, 230 ps at TT, 189 ps at FF
-     - run 21, ``make clock-report``
+     - 301 ps at SS, 228 ps at TT, 186 ps at FF
+     - run 22c, ``make clock-report``
    * - Clock insertion delay, ring_clk (mean at registers)
-     - 236 ps at SS, 181 ps at TT, 150 ps at FF
-     - run 21, ``make clock-report``
+     - 210 ps at SS, 158 ps at TT, 128 ps at FF
+     - run 22c, ``make clock-report``
    * - Port skew, clk at SS
-     - 32.3 ps (limit 41.65 ps)
-     - run 21
+     - 23.4 ps (limit 41.65 ps)
+     - run 22
    * - Clock slew at TT
-     - 45.1 ps (limit 60 ps)
-     - run 21
+     - 41.7 ps (limit 60 ps)
+     - run 22
    * - Data slew
-     - 0 pins over 187 ps in either mode at SS, TT and FF; worst 178.9 ps (FF)
-     - run 21
+     - 0 pins over 187 ps in either mode at SS, TT and FF; worst 185.7 ps (SS)
+     - run 22
    * - Slack left at the port budgets, SS
-     - s_axis inputs +42.9 ps, s_axis_tready +335 ps, m_axis +152 ps, scan_out +131 ps, ring inputs +4,113 ps, ring outputs +4,712 ps
-     - run 21, ``make handoff-check`` (flat side)
+     - s_axis inputs +128.8 ps, s_axis_tready +298 ps, m_axis +191 ps, scan_out +58.1 ps, ring inputs +4,211 ps, ring outputs +4,870 ps
+     - run 22c, ``make handoff-check`` (flat side)
    * - Input hold slack at FF, 0 ps outside
-     - +16.1 ps (scan_in), +20.6 ps (s_axis inputs), +39.3 ps (ring inputs)
-     - run 21, ``make handoff-check`` (flat side)
+     - +17.1 ps (scan_in), +15.8 ps (s_axis inputs), +42.9 ps (ring inputs)
+     - run 22c, ``make handoff-check`` (flat side)
    * - Port slacks from the views against the flat run
      - within 0.49 ps at SS and 0.40 ps at FF (tolerance 5 ps)
-     - run 21, ``make handoff-check``
+     - run 22c, ``make handoff-check``
    * - Wire capacitance at SS and FF
-     - 63.02 pF at both, one set of RC rules for every corner
-     - run 21
+     - 42.28 pF at both, one set of RC rules for every corner
+     - run 22
    * - M9 straps under the landings
      - 1.6 um wide, VDD and VSS alternating every 2.7 um, two to four pieces per landing
      - run 15 layout; the grid stage has not changed since
    * - Ideal sources in the IR run
      - 51 points on VDD, 61 on VSS
-     - run 21
+     - run 22
    * - Power, virus workload at 833 ps, TT (0.70 V)
-     - 81.5 mW, of which the eight SRAMs 46.9 mW; about 116 mA per rail (estimate)
-     - run 21
+     - 77.6 mW, of which the eight SRAMs 46.9 mW; about 111 mA per rail (estimate)
+     - run 22
    * - Static IR drop at virus power (limit 2.4%)
-     - VDD 1.83% (12.8 mV), VSS 1.79% (12.5 mV) (estimate)
-     - run 21
+     - VDD 1.72% (12.1 mV), VSS 1.76% (12.3 mV) (estimate)
+     - run 22
    * - Block drop at 1.25 times virus power
-     - VDD 2.29% (16.0 mV), VSS 2.24% (15.6 mV) (estimate)
-     - run 21, scaled
+     - VDD 2.16% (15.1 mV), VSS 2.20% (15.4 mV) (estimate)
+     - run 22, scaled
    * - Chip's share of the 3% at 1.25 times virus power
-     - VDD 0.71% (5.0 mV), VSS 0.76% (5.4 mV) (estimate)
-     - run 21, scaled
+     - VDD 0.84% (5.9 mV), VSS 0.80% (5.6 mV) (estimate)
+     - run 22, scaled
    * - Scan chains
-     - 851 cells in chains 0, 2 and 4, 852 in chains 1, 3, 5 and 6, 761 in chain 7 (ring_clk). scan_out is inverted on chains 0, 2, 4 and 7. The 15 spare scan flops are in no chain.
-     - run 21
+     - 852 cells in chains 0 to 5, 853 in chain 6, 761 in chain 7 (ring_clk). scan_out is inverted on chains 6 and 7. The 15 spare scan flops are in no chain.
+     - run 22c
    * - Scan shift on the final netlist
-     - all eight chains pass, 1,876 cycles at 10 ns
-     - run 21, ``make own-checks``
+     - all eight chains pass, 1,877 cycles at 10 ns
+     - run 22c, ``make own-checks``
    * - Throughput, 1,024 x 40 virus frame
      - 1.0000 pixel per cycle at 833 ps
-     - run 21 bench
+     - run 22 bench
+   * - Throughput, 320 x 240 and 160 x 120 frames alternating A B A B A
+     - 0.99762 pixel per cycle (268,800 pixels in 269,440 cycles); s_axis_tready low for 2(W - W') cycles at each narrower frame
+     - run 22a, port bench width_mix
    * - Latency L
      - 19 cycles, every output cycle checked on the final netlist
-     - specification, run 21 gate-level runs
+     - specification, run 22 gate-level runs

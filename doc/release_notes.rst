@@ -1,6 +1,42 @@
 Release notes
 =============
 
+Release 2.1
+-----------
+
+Release 2.1 of Dragonet-DBF repairs three RTL defects of release 2.0 and is laid out again by the same flow, with the outline, pins and pin order of 2.0 and 1.1 (configuration dbf_1200, clk at 833 ps). It is built from commit e2177b0. Software sees the change only in the three cases below.
+
+RTL defects repaired
+~~~~~~~~~~~~~~~~~~~~
+
+- Both resets at their minimum applied a COMMIT made before them. The ring domain's request flops cleared on the first ring_clk edge in reset, up to 10 ns after ring_rst_n fell, and a four-cycle clk reset ended before that, so the filter domain took the old PENDING. After recovery from a stopped stream the first frame was filtered with the committed set instead of the defaults, and at power-up with clk starting first about a third of random start states took the shadow registers' power-up content. Every level that crosses between the domains (PENDING, START and BIST_DONE one way, both acknowledges and the stream error bits the other) is now ANDed with its own domain's synchronized reset, which falls at once with the reset pin.
+- A stream error in a frame's last line did not reach STATUS when a COMMIT waited for the frame's end, because the take cleared the bit one clk cycle after it was set. The take now clears bits 8 to 11 32 clk cycles later, and a bit set again from the take's cycle on stays.
+- A shadow write sampled on the first edge of a ring reset was applied, although its packet was lost. The shadow words' write strobe now has a reset term.
+
+The port bench (tests/ports) shows each defect on release 2.0's RTL and passes on 2.1's (doc/verification.rst, Port bench). The documents also state more exactly the retake cycle after a clk reset (R+4), STATUS in the first answers after a ring reset, the packets that a ring reset loses, the depth of invalid outputs, the guard's hold on padding, and BUSY after a take in a gap (about six ring cycles).
+
+Throughput across a narrower frame
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block takes fewer than one pixel per cycle across a change to a narrower frame, as it did in every release: s_axis_tready is low for 2(W - W') cycles while the wider frame's last two rows drain (0.99762 pixel per cycle on alternating 320 x 240 and 160 x 120 frames). It is listed as a miss of the throughput clause.
+
+Verdicts
+~~~~~~~~
+
+- Run 22a, the port bench: on release 2.0's RTL both_resets (27 of 216 points), last_line_error, ring_reset_write and 3 of 8 power-ups with clk first fail; on 2.1's RTL all 44 runs pass.
+- Run 22, ``signoff run signoff/dbf_1200.toml --record`` on the layout of e2177b0: every check passed but lock and crossings, both on configuration (the locked dbf_1125 limits not yet copied, the reset gates not yet listed as crossings), mended without touching the layout.
+- Run 22c, ``make signoff`` from a clean checkout: ``SIGNOFF PASS dbf_1200: 29 passed; not applicable: lock, frozen, antenna, levels, faults``, every view rebuilt equal, every figure equal to run 22's, the own checks passing.
+- Run 22s, the dry metal-only ECO on the layout: frozen (base layers kept) and equiv pass, 0 router markers in the first attempt.
+
+Figures (run 22): setup +34.3 ps at SS with no ECO change, hold +7.1 ps at FF, data slew at most 185.7 ps (limit 187), clock-pin slew 41.7 ps at TT, port skew 23.4 ps of 41.65 (clk), SLVT 24.4% of 48,824 cells, 240 spare cells, utilization 54.7% routed, 77.6 mW at the virus workload and IR drop 1.72% VDD and 1.76% VSS (both conservative estimates). The views in views/ come from this layout; the LEF and the pin order equal release 2.0's and 1.1's.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+- Throughput across a narrower frame, as above.
+- The latency of the last two rows of a frame, the three mutant survivors of 1.x and the SRAM estimates stand as in release 2.0.
+- The 1.125 GHz part takes the 1.x SDC on this layout and is not signed off as a run of its own.
+
 Release 2.0
 -----------
 

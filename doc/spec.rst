@@ -308,7 +308,7 @@ Outline and utilization
 
 The block is an L: a bounding box 1.6 times as wide as it is tall, with the north-east corner (40% of the width, 45% of the height) left to the sensor-interface receiver. The L therefore covers 1 - 0.40 x 0.45 = 0.82 of the box. Utilization is 53% of the L, counting cells, taps and macros, on the placed design. The clock tree, hold repair and ECOs add to it after placement, so a routed layout is held to 52% to 56% (release 1.0: 53.2% placed, 54.5% routed), with fill and decap cells not counted.
 
-The outline is fixed, so release 2.0 budgets its area against the same band. One point of utilization is 229 um2 of the L. The 240 spare cells with their 15 ties take 24.5 um2 (0.11 points), the 328 tie cells that the repair gives each constant pin 14.3 um2, the 84 range shift copies about 30 um2, and the repair at 833 ps the rest. The own floorplan check measured 53.1% placed with all of them (run 18c) and 53.2% placed with the final RTL (run 20); the signed-off layout is at 55.5% routed (run 21).
+The outline is fixed, so release 2.0 budgets its area against the same band. One point of utilization is 229 um2 of the L. The 240 spare cells with their 15 ties take 24.5 um2 (0.11 points), the 328 tie cells that the repair gives each constant pin 14.3 um2, the 84 range shift copies about 30 um2, and the repair at 833 ps the rest. The own floorplan check measured 53.1% placed with all of them (run 18c) and 53.2% placed with the final RTL (run 20); release 2.0's layout was at 55.5% routed (run 21), and release 2.1's is at 53.1% placed and 54.7% routed (run 22).
 
 The first outline was 220 x 137.5 um, sized for about 7,500 um2 of standard cells. The final one was set at RTL freeze from the placed design of the frozen RTL (run 04, after placement and repair):
 
@@ -350,7 +350,7 @@ Signals use M1 to M7. M8 and M9 carry power only.
 Spare cells
 ~~~~~~~~~~~
 
-Release 2.0 carries 240 spare cells for metal-only ECOs, about 0.5% of the cells, in 15 groups of 16. Each group holds the kinds that the functional ECO eco1 needed most (its 51 gates were 15 INVx1, 7 AND2x2, 6 BUFx2, 3 each of NAND2x1, NOR2x1 and OA21x2, and a few others):
+Releases 2.0 and 2.1 carry 240 spare cells for metal-only ECOs, about 0.5% of the cells, in 15 groups of 16. Each group holds the kinds that the functional ECO eco1 needed most (its 51 gates were 15 INVx1, 7 AND2x2, 6 BUFx2, 3 each of NAND2x1, NOR2x1 and OA21x2, and a few others):
 
 =========================================================  =====
 Cell                                                       Count

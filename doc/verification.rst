@@ -23,7 +23,7 @@ workload    the 1,024 x 40 power-virus frame; pixels per cycle; activity for pow
 apply       staged and all-at-once loads of every register across back-to-back frames; BUSY timing; a set written right after BUSY clears
 ==========  ===================================================================================================================================
 
-Every run takes ``+period_ns=0.833`` in release 2.0, so the bench, the workload and the power check run at the speed grade's clock. The bench is locked as release 1.1 left it.
+Every run takes ``+period_ns=0.833`` from release 2.0 on, so the bench, the workload and the power check run at the speed grade's clock. The bench is locked as release 1.1 left it.
 
 Release 1.1 added steps to three runs through the bench patch of eco1, now folded into the bench, so that the run count stays at twelve. Each step places a BIST run against ring_clk by holding back the last pixel of a 16 x 8 frame, and predicts the acknowledge from a calibration run without reset, since the stream resumes as the acknowledge rises (2,616 cycles after the take). A monitor records every span of s_axis_tready low, and STATUS is read once a ring cycle.
 
@@ -70,7 +70,7 @@ Sign-off is the ``signoff`` command. These project scripts cover what it does no
 Mutants
 -------
 
-The sign-off mutant check passes on release 2.0 at 833 ps: 29 of 30 drawn mutants over all modules are caught (1 more proved equivalent), and 18 of 20 in control logic (3 more proved equivalent). The three survivors are those of releases 1.0 and 1.1, in logic that release 2.0 does not change, and each was examined with a directed test:
+The sign-off mutant check passes on releases 2.0 and 2.1 at 833 ps (runs 21 and 22): 29 of 30 drawn mutants over all modules are caught (1 more proved equivalent), and 18 of 20 in control logic (3 more proved equivalent). The three survivors are those of releases 1.0 and 1.1, in logic that release 2.0 does not change, and each was examined with a directed test:
 
 - A clock gate of the BIST result register driven by the inverted clock. The register then loads the same data half a cycle earlier, and the ring domain reads it only two synchronizer stages after the acknowledge, so no port can show it.
 - An extra SRAM access after the last March element (a read of word 0, a write of the 0 already there, a read of word 1). Nothing compares it and the stream resumes at the same cycle.
@@ -82,8 +82,10 @@ Known weaknesses
 ----------------
 
 - The steps of release 1.1 cannot tell the 32-cycle hold of the START synchronizer from one of 24 cycles. With a hold of 8 or 16 cycles they fail.
+- No bench checks the exact 32-cycle delay of the error-bit clear after a take. The port bench checks that each error is read at least once and that the bits read 0 thirty ring cycles after the frame.
+- The port bench compares the block with its own output after a clean reset, not with a model, and is not run on the final netlist.
 - One survivor of a second mutant draw of release 1.1 lies in eco1's logic: the reset of the BIST_DONE synchronizer held inactive. The synchronizer only lowers the acknowledge, which is already low for at least 2,560 cycles after any reset, so its value in the two cycles after a reset never reaches a port, and no test is planned.
 - The 1.0 layout, and with it release 1.1, meets the Liberty slew limit of 320 ps but not the data slew of 200 ps that the specification sets for 889 ps: 73 signal nets at SS and 44 at FF are over it. Release 2.0 sets the limit, 187 ps, in its SDCs, and sign-off judges every net of it against that.
-- The ECO rounds' fallback, the full repair with a reroute of every wire, did not run on the release layout: threshold-voltage swaps closed setup there (run 21). Where it runs, setup can move by 7 to 32 ps after the repair (runs 20a and 20b), and the second round fails on any miss left.
-- On the release layout the detailed router stops with DRT-1231 on u_axis_in/guard_width[1]/D, a pin of a net that the dry metal-only ECO does not touch, whenever it routes among the kept wires (runs 20c and 21s). The dry ECO routes that net again in a second attempt and passes; a real ECO must expect the same, and its frozen figures count such nets.
-- The hold slack at FF is +6.1 ps on an SRAM write-data input, with paths through the SRAMs timed on the memory's typical view derated by 10%.
+- The ECO rounds' fallback, the full repair with a reroute of every wire, did not run on the layouts of 2.0 and 2.1: threshold-voltage swaps closed setup on 2.0 (run 21), and 2.1's routed layout met every target with no ECO change (run 22). Where it runs, setup can move by 7 to 32 ps after the repair (runs 20a and 20b), and the second round fails on any miss left.
+- On the layout of 2.0 the detailed router stopped with DRT-1231 on u_axis_in/guard_width[1]/D, a pin of a net that the dry metal-only ECO does not touch, whenever it routed among the kept wires (runs 20c and 21s). On 2.1's layout the dry ECO routed in its first attempt (run 22s). The stage still routes such a net again in a further attempt, and a real ECO must expect the same, its frozen figures counting such nets.
+- Paths through the SRAMs are timed on the memory's typical view derated by 10%. On release 2.1 the hold slack at FF is +7.1 ps on a scan link, and the SRAM inputs have more.

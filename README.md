@@ -2,69 +2,72 @@
 
 Dragonet-DBF is the amplitude-guided joint bilateral depth filter of the headset SoC. It takes 32-bit depth pixels from the time-of-flight engine on an AXI4-Stream slave, filters each one over a 5x5 window (13 taps) with range and amplitude weights from programmable tables, replaces pixels across a depth step by the normalized weighted depth, and sends depth and confidence on a valid-only stream at one pixel per cycle. Four lines sit in eight 256x64 SRAMs. A register ring on its own 100 MHz clock loads the tables and runs March C- BIST. The block is built in ASAP7 in an L-shaped outline. Release 2.0 runs clk at 833 ps (1.2 GHz), and the same layout serves the 1.125 GHz (889 ps) part with the 1.x SDC.
 
-![Layout of dbf at 833 ps, release 2.0 (run 21, commit f2080c9): L outline, eight SRAMs, standard-cell area, the 15 spare groups in red, pin groups](runs/dbf_overview.png)
+![Layout of dbf at 833 ps, release 2.1 (run 22, commit e2177b0): L outline, eight SRAMs, standard-cell area, the 15 spare groups in red, pin groups](runs/dbf_overview.png)
 
-## Release 2.0
+## Release 2.1
 
-**Release 2.0 is a new layout of the 1.1 function for the 1.2 GHz speed grade (configuration dbf_1200), signed off: `SIGNOFF PASS dbf_1200: 29 passed`.** It is released at commit 9c10598, whose flow builds the layout of commit f2080c9 (the RTL of 2f84d50) byte for byte; run 21c, `make signoff` from a clean checkout, and run 21r, the release run, are in the table below. Record: runs/21_release_2_0.rst (sign-off and release), runs/18_speed_grade.rst (the RTL, flow and first sign-off at 833 ps) and runs/20_release_2_0.rst (the ECO rounds that did not hold); notes: doc/release_notes.rst.
+**Release 2.1 is release 2.0 with three RTL defects repaired and the block laid out again (configuration dbf_1200, clk at 833 ps), signed off: `SIGNOFF PASS dbf_1200: 29 passed`.** Its flow builds the layout of commit e2177b0 byte for byte; run 22c, `make signoff` from a clean checkout, is in the table below. Record: runs/22_release_2_1.rst; notes: doc/release_notes.rst.
 
-What changed from 1.1, and why:
+What changed from 2.0, and why:
 
-- **The function is 1.1's, cycle for cycle at every port.** eco1's RTL patch is folded into rtl/, and the bench is the locked bench of 1.1, run at 833 ps (`+period_ns=0.833` on every run).
-- **Timing at 833 ps.** Four RTL changes keep every port cycle and remove the paths that 833 ps could not carry: the input FIFO as head and tail registers, a range shift copy in each tap, both amplitude tables looked up at once with the take on the last mux, and the prefetch entries' data selected by the write match (doc/spec.rst, RTL freeze, each with the report line that is its reason). Placed setup at SS went from +12.9 ps (run 18a) to +47.4 ps (run 18c), and +30.2 ps after the tree, before the RTL was frozen again; two dead registers went later (2f84d50), and the final RTL placed at +21.3 ps and +17.4 ps after the tree (run 20).
-- **Closure on the routed block by threshold-voltage swaps.** The routed extraction read -21.4 ps at SS. Repairs that change a cell's footprint cost a reroute of every wire, which moved setup by 7 to 32 ps each time (runs 20a and 20b). The ECO round now repairs setup first by swapping cells for their twins of another threshold voltage, whose pins and outline are the same, and keeps every wire: 19 swaps took setup to +15.2 ps with nothing routed again (run 21).
-- **Constraints.** Budgets of 40.5% and 49.5% of each port's own clock, set_max_delay at 833 ps in both modes, and the data slew of 187 ps (0.9 of a quarter of the period) set by set_max_transition, so the flow repairs to it and sign-off judges every net.
-- **Spare cells.** 240 spare cells in 15 groups of 16 (gates of eco1's kinds, inverters, buffers and a scan flop), tied low and dont_touch, six groups at the control, ring and input stage and nine evenly over the cells. A dry metal-only ECO connects one spare buffer into a net and passes sign-off's frozen check with the base layers kept (runs 18s and 21s).
-- **Flow mends.** Each constant pin gets its own tie cell; setup is repaired again at global route after the hold and shift repairs; the ECO rounds route again when a repair changes a net's pins without changing a cell, and tell a threshold-voltage swap from a change of drive strength.
+- **Both resets no longer apply a COMMIT made before them.** PENDING, START and BIST_DONE cleared only on a ring_clk edge, up to 10 ns after ring_rst_n fell, while a clk reset at its four-cycle minimum ends within about 5 ns, so the filter domain could take a request from before the resets (wrong data after recovery from a stopped stream, and a garbage set at power-up in about a third of start states). Every level that crosses between the domains is now forced low by its own domain's synchronized reset, which falls at once with the reset pin. A COMMIT pending over a clk reset alone is still taken again, in cycle R+4.
+- **A stream error at a frame's end reaches STATUS when a COMMIT waits.** The take cleared the error bits one clk cycle after the last line set them, shorter than a ring_clk period. The bits now clear 32 clk cycles after the take, and a bit set again from the take's cycle on stays.
+- **A shadow write sampled on the first edge of a ring reset is not applied.** Its packet was lost, but the shadow word's clock gate opened. The write strobe now has a reset term.
+- **Tests.** A port bench (tests/ports, `make port-bench`) drives each case through the ports: both resets at their minimum over 216 timings and 16 random power-up states, errors in a frame's last line with a COMMIT waiting, and shadow writes on a ring reset's first edge over 504 timings. On release 2.0's RTL the three defect runs fail (`make port-bench-fails`); on 2.1 every run passes. The locked bench passes 16 of 16 on both.
+- **New layout.** The same flow, outline, pins and pin order (LEF and pin order equal to 2.0's and 1.1's). Routed setup at SS came out at +34.3 ps with no ECO change (release 2.0's routed extraction read -21.4 ps and needed 19 threshold-voltage swaps).
 
 | Run | Verdict |
 |---|---|
-| Run 21: `signoff run signoff/dbf_1200.toml --record` on the layout of f2080c9 (run 20's clean checkout, its ECO rounds run again) | `SIGNOFF PASS dbf_1200: 29 passed; not applicable: frozen, antenna, levels, faults, record`; figures in runs/signoff.csv |
-| Run 21c: `make signoff` from a clean checkout (clone of f2080c9 built from an empty folder, brought forward to 83950fe before its sign-off step) | `SIGNOFF PASS dbf_1200: 29 passed; not applicable: lock, frozen, antenna, levels, faults`, views rebuilt equal (13 of 13), figures equal to run 21's (record 24 of 24); own checks pass |
-| Run 21r: `signoff run signoff/dbf_1200.toml --release` on run 21c's layout | `SIGNOFF PASS dbf_1200: 30 passed; not applicable: frozen, antenna, levels, faults` (release true: lock compared, views and figures equal, nothing pending) |
-| Run 21s: `make spare-eco` on the release layout (14c5a05) | `PASS frozen` (base layers kept, 0 cells changed, 23 nets rerouted) and `PASS equiv`, 0 router markers, after a second attempt with the one net that DRT-1231 named |
-| Run 18: `--record` on the layout of a9d14e6 (RTL before 2f84d50) | `SIGNOFF FAIL dbf_1200: 28 passed; failed: rtl` (two dead registers, since removed); its figures were not kept |
-| Runs 20a to 20c: ECO rounds on the clean checkout of 2f84d50 | -6.3 ps and -16.9 ps at SS after rounds that routed every wire again; DRT-1231 when only the touched nets were routed |
+| Run 22: `signoff run signoff/dbf_1200.toml --record` on the layout of e2177b0 | `SIGNOFF FAIL dbf_1200: 27 passed; failed: lock, crossings`; figures in runs/signoff.csv. Neither failure was in the layout: the locked limits had gained dbf_1125.limits.toml, and the crossing entries lacked the reset gates (both mended in 9458c04, `--only crossings,lock` passes) |
+| Run 22c: `make signoff` from a clean checkout (clone of e2177b0 built from an empty folder, brought forward to 9458c04 before its sign-off step) | `SIGNOFF PASS dbf_1200: 29 passed; not applicable: lock, frozen, antenna, levels, faults`, views rebuilt equal (13 of 13), figures equal to run 22's (record 24 of 24); own checks pass, the port bench among them; every stage database byte for byte run 22's |
+| Run 22a: `make port-bench-fails` and `make port-bench` | release 2.0's RTL: both_resets (27 of 216 points), last_line_error, ring_reset_write and 3 of 8 power-ups with clk first fail; release 2.1's RTL: 44 of 44 runs pass, each check also failing once on a spoiled value |
+| Run 22s: `make spare-eco` on run 22's layout | `PASS frozen` (base layers kept, 0 cells changed) and `PASS equiv`, 0 router markers in the first attempt, 17 nets with changed wires |
 
 ## Status
 
-Figures of release 2.0 come from run 21 (the layout of commit f2080c9, which run 21c rebuilt byte for byte from a clean checkout), those of release 1.1 from run 16 (commit 2f4e57f, rebuilt byte for byte by runs 17 and 19). Figures that rest on the SRAM's typical-only timing view or on its power are estimates.
+Figures of release 2.1 come from runs 22 and 22c (the layout of commit e2177b0), those of release 2.0 from run 21 (commit f2080c9). Figures that rest on the SRAM's typical-only timing view or on its power are estimates.
 
-| Target | Requirement | Release 2.0 (dbf_1200) | Release 1.1 |
+| Target | Requirement | Release 2.1 (dbf_1200) | Release 2.0 |
 |---|---|---|---|
-| Period | 833 ps (1.2 GHz grade); 889 ps (1.125 GHz) | 833 ps | 889 ps |
-| Throughput | 1 pixel per cycle (goal 0.999) | 1.0000 on the 1,024 x 40 virus frame at 833 ps | 1.0000 |
+| Period | 833 ps (1.2 GHz grade); 889 ps (1.125 GHz) | 833 ps | 833 ps |
+| Throughput | 1 pixel per cycle (goal 0.999) | 1.0000 on the 1,024 x 40 virus frame (workload run at 833 ps), and within every frame and across frames of equal or greater width | same |
+| Throughput across a narrower frame | 1 pixel per cycle | **missed**: s_axis_tready is low for 2(W - W') cycles at every change to a narrower frame; 0.99762 on 320 x 240 and 160 x 120 frames alternating A B A B A with the source valid in every cycle (port bench width_mix, 268,800 pixels in 269,440 cycles) | same rule (width_mix on 2.0's RTL: 0.99762) |
 | Latency | 32 cycles | L = 19 (19 to 21 cycles); the last two rows of a frame leave at fixed later cycles (open, see below) | same |
-| Setup, clk at SS with 5% OCV | 27 ps uncertainty | +15.2 ps (u_weight tap 12, depth_p4 to carry_p5) | +17.0 ps at 889 ps |
-| Hold at FF | 8 ps uncertainty | +6.1 ps in func and shift (u_linebuf write data to bank 0) | +5.6 ps |
-| Clock-pin slew at TT | 60 ps | 45.1 ps | 40.4 ps |
-| Data slew | 0.9 of a quarter of the period: 187 ps at 833 ps (200 ps at 889 ps) | 0 pins over 187 ps at SS, TT and FF in both modes (worst 178.9 ps at FF), judged by sign-off | Liberty's 320 ps met; 73 nets at SS and 44 at FF over 200 ps |
-| Port-register skew | 5% of the period | 32.3 ps of 41.65 (clk), 50.0 ps of 500 (ring_clk), at SS | 18.4 ps of 44.45 (clk), 56.6 ps of 500 (ring_clk) |
-| Pins against 1.1 | same edges, order and shapes | 145 of 145 LEF pins equal to 1.1's (`make pin-compare`) | - |
-| Clock skew | no limit of its own | 73.5 ps (sign-off's figure) | 74.2 ps |
-| Utilization over the L | 52% to 54% placed (53% planned), 52% to 56% routed, fill not counted, spares counted | 53.2% placed (run 20), 55.5% routed | 54.5% routed |
-| SLVT share | at most 32% of cells | 23.5% (11,753 of 49,959) | 25.5% (12,312 of 48,304) |
-| Spare cells | about 0.5% of the cells | 240 in 15 groups (24.5 um2 with their ties), all tied, open, dont_touch and placed; the dry metal-only ECO passes frozen (base layers) and equiv (run 21s) | none |
+| Setup, clk at SS with 5% OCV | 27 ps uncertainty | +34.3 ps (u_weight tap 6, range_shift to range_weight_p2) | +15.2 ps |
+| Hold at FF | 8 ps uncertainty | +7.1 ps in func and shift (a scan link from tap 11 to tap 9) | +6.1 ps |
+| Clock-pin slew at TT | 60 ps | 41.7 ps | 45.1 ps |
+| Data slew | 0.9 of a quarter of the period: 187 ps at 833 ps | 0 pins over 187 ps at SS, TT and FF in both modes (worst 185.7 ps at SS, u_bist/bist_addr[7] SI), judged by sign-off | 0 pins over (worst 178.9 ps) |
+| Port-register skew | 5% of the period | 23.4 ps of 41.65 (clk), 62.5 ps of 500 (ring_clk), at SS | 32.3 ps, 50.0 ps |
+| Pins against 1.1 | same edges, order and shapes | 145 of 145 LEF pins equal to 1.1's (`make pin-compare`); the LEF equals 2.0's | 145 of 145 |
+| Clock skew | no limit of its own | 79.2 ps (sign-off's figure) | 73.5 ps |
+| Utilization over the L | 52% to 54% placed (53% planned), 52% to 56% routed, fill not counted, spares counted | 53.1% placed, 54.7% routed | 53.2%, 55.5% |
+| SLVT share | at most 32% of cells | 24.4% (11,917 of 48,824) | 23.5% |
+| Spare cells | about 0.5% of the cells | 240 in 15 groups (24.5 um2 with their ties), all tied, open, dont_touch and placed; the dry metal-only ECO passes frozen (base layers) and equiv (run 22s) | 240; dry ECO passed (run 21s) |
 | Pin edges | west, south, and north west of the notch; none on the notch edges | 143 signal pins, none misplaced (`make check-floorplan`) | same |
 | M8 and M9 | power only | no signal wire above M7 | same |
 | Outline (goal) | 214.8 x 134.25 um | 28,837 um2 | same |
-| Static IR drop | 2.4% per rail at virus power | 1.83% VDD, 1.79% VSS (12.8 mV), 81.5 mW of which the SRAMs 46.9 mW (conservative estimate) | 1.67% VDD, 1.68% VSS, 74.3 mW (estimate) |
-| Routing | M1 to M7 signals, no DRC | M2 to M7, 0 opens, shorts or rule violations, DRC deck and LVS pass | same |
-| Scan | full scan, eight chains | 851, 852, 851, 852, 851, 852, 852 on clk, 761 on ring_clk; shift passes on all eight; 15 spare flops outside by plan | 844, 845, 847, 4 x 845, 761 |
+| Static IR drop | 2.4% per rail at virus power | 1.72% VDD, 1.76% VSS, 77.6 mW of which the SRAMs 46.9 mW (conservative estimate) | 1.83%, 1.79%, 81.5 mW (estimate) |
+| Routing | M1 to M7 signals, no DRC | M2 to M7, 0 opens, shorts or rule violations, DRC deck (258 rules) and LVS pass | same |
+| Scan | full scan, eight chains | 852 in chains 0 to 5, 853 in chain 6 on clk, 761 on ring_clk; shift passes on all eight; 15 spare flops outside by plan | 851, 852, 851, 852, 851, 852, 852, 761 |
 | BIST | March C- on all eight SRAMs | `test=bist` and `test=bist_fault` pass on the final netlist at 833 ps, with the reset steps | pass |
-| Placed instances | about 50,000 | 49,959 standard cells (taps and fill aside) and 8 SRAMs | 48,304 |
-| Function | bench, coverage, mutants, gatesim, equivalence | bench 16 of 16 at 833 ps, coverage 100% of lines and branches, mutants 29 of 30 and 18 of 20 (the 1.x survivors), gatesim, rtl, equiv and crossings pass | all pass |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (runs 21 and 21c), 30 in the release run (21r) | SIGNOFF PASS, 30 checks (runs 16 and 17), 31 in the release run (17r) |
+| Placed instances | about 50,000 | 48,824 standard cells (taps and fill aside) and 8 SRAMs | 49,959 |
+| Resets and handshakes | each reset's minimum covers every handshake, tested together from a random start | both resets at their minimum in three orders and at 72 phases, and 16 random power-up states (port bench); the locked bench's reset steps | failed both-resets cases (port bench on 2.0's RTL) |
+| Function | bench, coverage, mutants, gatesim, equivalence | bench 16 of 16 at 833 ps, port bench 44 of 44, coverage 100% of lines and branches, mutants 29 of 30 and 18 of 20 (the 1.x survivors), gatesim, rtl, equiv and crossings pass | all pass (port bench not run) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (run 22c) | SIGNOFF PASS (runs 21, 21c, 21r) |
 
 What stays open:
 
+- Throughput is below one pixel per cycle across a change to a narrower frame. The next frame's rows 1 and 2 are written into line slots that the wider frame's last two rows still drain, and those 2W outputs leave at fixed cycles after its last pixel, so s_axis_tready is low for 2(W - W') cycles at every narrower frame: 0.99762 pixel per cycle on alternating 320 x 240 and 160 x 120 frames, and 2,016 waiting cycles for a 16 x 8 frame after a 1,024-wide one. Meeting the clause there would need the narrower frame's first rows to be stored apart from the drain, or its outputs to leave later than the latency rules allow, and is not done.
 - The bottom two rows of a frame cannot leave within 32 cycles of their last window pixel, because all three of the last output rows complete during the frame's last input line. They leave at fixed cycles counted from the frame's last pixel, as doc/integration.rst states.
-- Three mutants survive the default draw, as in 1.x, and a second draw leaves three more, none in the logic that 2.0 changed; one of them (the commit synchronizer's second-stage reset held inactive) has no directed test yet (doc/verification.rst).
+- Three mutants survive the default draw, as in 1.x, and a second draw of 2.0 left three more; one of them (the commit synchronizer's second-stage reset held inactive) has no directed test yet (doc/verification.rst).
 - Timing through the SRAMs, power and IR drop rest on the SRAM's typical-only view, and power counts each SRAM twice (its Liberty power and the requirement's 2.5 mW): conservative estimates.
-- The 1.125 GHz part is the same layout with the 1.x SDC. Every budget of that SDC is at least as long as at 833 ps, so it was not signed off as a run of its own.
-- The releases 1.0 and 1.1 keep their 1.x weaknesses (data slew over 200 ps, no spares); release 2.0 closes both.
+- The 1.125 GHz part is the same layout with the 1.x SDC. Every budget of that SDC is at least as long as at 833 ps, so it was not signed off as a run of its own; the locked limits of that part (signoff/dbf_1125.limits.toml) are in the tree and no configuration uses them yet.
+- The releases 1.0 and 1.1 keep their 1.x weaknesses (data slew over 200 ps, no spares). Releases 1.0, 1.1 and 2.0 keep the three RTL defects that 2.1 repairs: the port bench shows them on 2.0's RTL, and 1.x has the same lines (read, not run).
 - No 'tool:' row is open, and signoff/pending is empty.
 
+## Release 2.0
+
+Release 2.0 is a new layout of the 1.1 function for the 1.2 GHz speed grade (configuration dbf_1200), released at commit 9c10598, whose flow builds the layout of commit f2080c9 (the RTL of 2f84d50): run 21, `--record`, `SIGNOFF PASS dbf_1200: 29 passed`; run 21c, `make signoff` from a clean checkout, `SIGNOFF PASS dbf_1200: 29 passed`; run 21r, the release run, `SIGNOFF PASS dbf_1200: 30 passed`; run 21s, the dry metal-only ECO, frozen and equiv pass. Four RTL changes carried 833 ps (doc/spec.rst, RTL freeze), setup was closed on the routed block by 19 threshold-voltage swaps with every wire kept, and 240 spare cells were placed. Its layout is superseded by 2.1's, whose RTL repairs three defects that 2.0 still has. Records: runs/18_speed_grade.rst, runs/20_release_2_0.rst and runs/21_release_2_0.rst; notes: doc/release_notes.rst.
 
 ## Release 1.1
 
