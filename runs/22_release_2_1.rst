@@ -1,7 +1,7 @@
 Run 22: release 2.1
 ===================
 
-Release 2.0's RTL had three defects, each shown at the ports with legal input. Run 22a shows them with a new testbench and shows them gone on the mended RTL (commit e2177b0). Run 22 lays the mended RTL out with the unchanged flow and records its figures, run 22c rebuilds the layout from a clean checkout and signs it off, and run 22s is the dry metal-only ECO on it.
+Release 2.0's RTL had three defects, each shown at the ports with legal input. Run 22a shows them with a new testbench and shows them gone on the mended RTL (commit e2177b0). Run 22 lays the mended RTL out with the unchanged flow and records its figures, run 22c rebuilds the layout from a clean checkout and signs it off, run 22r is the release run, and run 22s is the dry metal-only ECO on the layout.
 
 Causes and mends
 ----------------
@@ -43,14 +43,14 @@ Run 22: layout and record
 
 ``make handoff THREADS=8`` from an empty build folder in the working tree of e2177b0:
 
-=========================  =========  ====  ========  ===============================================
-Stage                      Setup SS   Hold  Area um2  Note
-=========================  =========  ====  ========  ===============================================
-placed (3_3)               +30.8      +6.1  6,418.6   53.1% of the L (release 2.0's RTL: +21.3, run 20)
-clock tree (4_cts)         +31.3      +4.9  -         release 2.0: +17.4
-global route (5_1)         +15.5      +12.0 -         release 2.0: +17.0
-routed, ECO rounds         +34.3      +7.1  6,771.6   0 swaps, 0 cells changed, 0 nets routed again
-=========================  =========  ====  ========  ===============================================
+=========================  =========  =====  ========  ===============================================
+Stage                      Setup SS   Hold   Area um2  Note
+=========================  =========  =====  ========  ===============================================
+placed (3_3)               +30.8      +6.1   6,418.6   53.1% of the L (release 2.0's RTL: +21.3, run 20)
+clock tree (4_cts)         +31.3      +4.9   -         release 2.0: +17.4
+global route (5_1)         +15.5      +12.0  -         release 2.0: +17.0
+routed, ECO rounds         +34.3      +7.1   6,771.6   0 swaps, 0 cells changed, 0 nets routed again
+=========================  =========  =====  ========  ===============================================
 
 Detailed routing took 1,302 s and the flow from synthesis to the views about an hour at 8 threads. The routed extraction met setup by 34.3 ps, where release 2.0's read -21.4 ps and needed 19 threshold-voltage swaps, so both ECO rounds changed nothing. The routed wire length is 261,159 um against 364,235 um on 2.0 and 268,400 um on 1.0, with 48,824 standard cells against 49,959. The flow and its settings are the same as 2.0's and the RTL adds about 110 synthesized cells, so the difference comes from a different placement and route of a slightly different netlist. 2.0's databases are no longer on the machine, so the two routes were not compared net by net. The LEF and the pin order came out equal to 2.0's, and the text views were committed from this build (d89e81e).
 
@@ -102,6 +102,18 @@ A fresh clone of e2177b0 in an empty folder (``env -i``, empty HOME) ran ``make 
     handoff ir: VDD 1.72%, VSS 1.76%, 77.6 mW
 
 The lock is not applicable in a clone outside the project's working tree; the release run compares it. ``make signoff`` after the views took 44 minutes, the port bench adding about one.
+
+Run 22r: the release run
+------------------------
+
+``signoff run signoff/dbf_1200.toml --release -j 8 --out build/signoff/dbf_1200_release`` from the working tree at commit cced99c (flow inputs of e2177b0; the commits after it add views, the record, the lock copy, crossing entries and documents), with build/ on run 22c's build folder, gave::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      13 of 13 items passed, 0 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS dbf_1200: 30 passed; not applicable: frozen, antenna, levels, faults
+
+and report.json gives release true. ``.ci/run`` in a fresh clone of cced99c with an empty HOME passed 7 of 7 (the port bench among them).
 
 Run 22s: dry metal-only ECO
 ---------------------------

@@ -67,6 +67,9 @@ Run  Date        Commit   Stage reached       WNS    TNS  Hold  Overflow  DRC  A
 21e  2026-12-26  5a486e5  ECO rounds          +15.2  -    +6.1  0         0    -         run 21c's checkout after the eco.tcl comment change: same 19 swaps, both ECO databases byte for byte as before
 22a  2026-12-27  e2177b0  port bench (RTL)    -      -    -     -         -    -         release 2.0's RTL: both_resets 27 of 216, last_line_error, ring_reset_write and 3 power-ups fail; e2177b0: 44 of 44 pass
 22   2026-12-27  e2177b0  sign-off (whole)    +34.3  0    +7.1  0         0    6,772     placed +30.8, tree +31.3, global route +15.5; ECO rounds change nothing; --record FAIL on lock and crossings (configuration)
+22c  2026-12-27  9458c04  sign-off (whole)    +34.3  0    +7.1  0         0    6,772     make signoff from a fresh clone of e2177b0 (empty folder): SIGNOFF PASS, 29 checks; own checks pass; layout equal to run 22's
+22r  2026-12-27  cced99c  release run         +34.3  0    +7.1  0         0    6,772     signoff run --release on run 22c's layout: SIGNOFF PASS, 30 checks, lock compared, nothing pending
+22s  2026-12-27  9458c04  dry metal-only ECO  -      -    -     -         0    6,772     spare BUFx2 into a ring net on run 22's layout: first attempt clean; frozen (base layers) and equiv pass, 17 nets with changed wires
 ===  ==========  =======  ==================  =====  ===  ====  ========  ===  ========  =========================================================================================
 
 Records: 01_trial_placement.rst, 02_ir_floorplan.rst, 03_clock_tree.rst, 04_route.rst, 05_signoff_first_final.rst, 06_signoff_full.rst, 07_eco_first.rst, 08_freeze_route.rst, 09_grid_m6.rst, 10_eco_clock_slew.rst, 11_clock_tree_plan.rst, 12_signoff_pass.rst, 13_deterministic_rebuild.rst, 15_release.rst, 16_eco1.rst, 17_release_1_1.rst, 18_speed_grade.rst, 19_release_rebuilds.rst, 20_release_2_0.rst, 21_release_2_0.rst, 22_release_2_1.rst. The choice of TAPS is in trial_synthesis.rst. dbf_layout.png (all routing), dbf_overview.png (outline, SRAMs, cell area, spare groups and pin groups) and dbf_clock_tree.png show the layout of release 2.1 (run 22, commit e2177b0, equal to run 22c's); dbf_eco1.png shows release 1.1's ECO. Records of earlier runs that embed these pictures now show run 22 too.

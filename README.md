@@ -6,7 +6,7 @@ Dragonet-DBF is the amplitude-guided joint bilateral depth filter of the headset
 
 ## Release 2.1
 
-**Release 2.1 is release 2.0 with three RTL defects repaired and the block laid out again (configuration dbf_1200, clk at 833 ps), signed off: `SIGNOFF PASS dbf_1200: 29 passed`.** Its flow builds the layout of commit e2177b0 byte for byte; run 22c, `make signoff` from a clean checkout, is in the table below. Record: runs/22_release_2_1.rst; notes: doc/release_notes.rst.
+**Release 2.1 is release 2.0 with three RTL defects repaired and the block laid out again (configuration dbf_1200, clk at 833 ps), signed off: `SIGNOFF PASS dbf_1200: 29 passed`.** It is released at commit cced99c, whose flow builds the layout of commit e2177b0 byte for byte; run 22c, `make signoff` from a clean checkout, and run 22r, the release run, are in the table below. Record: runs/22_release_2_1.rst; notes: doc/release_notes.rst.
 
 What changed from 2.0, and why:
 
@@ -21,6 +21,7 @@ What changed from 2.0, and why:
 | Run 22: `signoff run signoff/dbf_1200.toml --record` on the layout of e2177b0 | `SIGNOFF FAIL dbf_1200: 27 passed; failed: lock, crossings`; figures in runs/signoff.csv. Neither failure was in the layout: the locked limits had gained dbf_1125.limits.toml, and the crossing entries lacked the reset gates (both mended in 9458c04, `--only crossings,lock` passes) |
 | Run 22c: `make signoff` from a clean checkout (clone of e2177b0 built from an empty folder, brought forward to 9458c04 before its sign-off step) | `SIGNOFF PASS dbf_1200: 29 passed; not applicable: lock, frozen, antenna, levels, faults`, views rebuilt equal (13 of 13), figures equal to run 22's (record 24 of 24); own checks pass, the port bench among them; every stage database byte for byte run 22's |
 | Run 22a: `make port-bench-fails` and `make port-bench` | release 2.0's RTL: both_resets (27 of 216 points), last_line_error, ring_reset_write and 3 of 8 power-ups with clk first fail; release 2.1's RTL: 44 of 44 runs pass, each check also failing once on a spoiled value |
+| Run 22r: `signoff run signoff/dbf_1200.toml --release` at cced99c on run 22c's layout | `SIGNOFF PASS dbf_1200: 30 passed; not applicable: frozen, antenna, levels, faults` (release true: lock compared, views and figures equal, nothing pending) |
 | Run 22s: `make spare-eco` on run 22's layout | `PASS frozen` (base layers kept, 0 cells changed) and `PASS equiv`, 0 router markers in the first attempt, 17 nets with changed wires |
 
 ## Status
@@ -53,7 +54,7 @@ Figures of release 2.1 come from runs 22 and 22c (the layout of commit e2177b0),
 | Placed instances | about 50,000 | 48,824 standard cells (taps and fill aside) and 8 SRAMs | 49,959 |
 | Resets and handshakes | each reset's minimum covers every handshake, tested together from a random start | both resets at their minimum in three orders and at 72 phases, and 16 random power-up states (port bench); the locked bench's reset steps | failed both-resets cases (port bench on 2.0's RTL) |
 | Function | bench, coverage, mutants, gatesim, equivalence | bench 16 of 16 at 833 ps, port bench 44 of 44, coverage 100% of lines and branches, mutants 29 of 30 and 18 of 20 (the 1.x survivors), gatesim, rtl, equiv and crossings pass | all pass (port bench not run) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (run 22c) | SIGNOFF PASS (runs 21, 21c, 21r) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (run 22c), 30 in the release run (22r) | SIGNOFF PASS (runs 21, 21c, 21r) |
 
 What stays open:
 
@@ -90,19 +91,19 @@ Both layouts came out byte for byte as in run 17 (runs/19_release_rebuilds.rst).
 
 ## Hand-off views
 
-`make handoff` writes the views of release 2.0 to `build/dbf_1200/handoff/`: GDS, the LEF abstract (the L as an OVERLAP shape, nothing in the notch, the wide-metal spacing free round each pin), Liberty for func at SS, TT and FF and for shift at SS and FF, the netlist with scan and BIST and one with supply pins, SPEF, plain SDC for each mode and corner at 833 ps, the pin order and the clock arrival. The text views are committed in `views/`, and sign-off's rebuilt check holds them equal to the ones just built. The views of 1.0 and 1.1 stay at their release commits. The own checks time dbf as a macro in a small top from the views against the flat netlist (every port within 5 ps), compare the plain SDC's port slacks with the sign-off SDC's, route a chip-level buffer to every signal pin of the LEF, and hold every LEF pin equal to release 1.1's. doc/integration.rst says how to use the views.
+`make handoff` writes the views of release 2.1 to `build/dbf_1200/handoff/`: GDS, the LEF abstract (the L as an OVERLAP shape, nothing in the notch, the wide-metal spacing free round each pin), Liberty for func at SS, TT and FF and for shift at SS and FF, the netlist with scan and BIST and one with supply pins, SPEF, plain SDC for each mode and corner at 833 ps, the pin order and the clock arrival. The text views are committed in `views/`, and sign-off's rebuilt check holds them equal to the ones just built. The views of 1.0, 1.1 and 2.0 stay at their release commits (2.0's at 9c10598). The own checks time dbf as a macro in a small top from the views against the flat netlist (every port within 5 ps), compare the plain SDC's port slacks with the sign-off SDC's, route a chip-level buffer to every signal pin of the LEF, and hold every LEF pin equal to release 1.1's. doc/integration.rst says how to use the views.
 
-To build release 2.0 and its views from a checkout: `make signoff` (the flow runs at 8 threads, the default, and repeats exactly at that count), then `signoff run signoff/dbf_1200.toml --release`.
+To build release 2.1 and its views from a checkout: `make signoff` (the flow runs at 8 threads, the default, and repeats exactly at that count), then `signoff run signoff/dbf_1200.toml --release`.
 
 ## Layout of the repository
 
 - `rtl/`: SystemVerilog, one module per file; top `dbf`.
 - `tb/`: the self-checking testbench and the SRAM simulation model, as locked for release 1.1.
-- `model/`: the bit-exact reference model and the vector generator; `tests/`: model checks and test inputs.
+- `model/`: the bit-exact reference model and the vector generator; `tests/`: model checks, test inputs, the port bench (`tests/ports/`), the four-state and scan-shift benches.
 - `constraints/`: SDC for the `func` and `shift` modes at 833 ps.
 - `flow/`: ORFS synthesis settings and the project's own OpenROAD stages, the spare cells and the dry metal-only ECO among them.
-- `signoff/`: sign-off configuration of dbf_1200 and of its dry ECO, and the locked limits of all three configurations.
-- `views/`: the committed hand-off views of release 2.0 (LEF, Liberty, SDC, pin order, clock arrival).
+- `signoff/`: sign-off configuration of dbf_1200 and of its dry ECO, and the locked limits (dbf, dbf_eco1, dbf_1200, and dbf_1125, which no configuration uses yet).
+- `views/`: the committed hand-off views of release 2.1 (LEF, Liberty, SDC, pin order, clock arrival).
 - `eco/`: the record of the functional ECO eco1 of release 1.1 (RTL and bench patches, settings, stage scripts), which runs from the release commit of 1.1.
 - `doc/`: specification, interface, integration notes, verification, design review, release notes.
 - `runs/`: run table and records.
@@ -113,10 +114,11 @@ The project needs the machine's OpenROAD, OpenROAD-flow-scripts (asap7 platform)
 
 ## Use
 
-- Test command (what CI runs): `make ci`. It runs the model checks, `signoff run --only lock,design,bench,coverage,mutants` on dbf_1200, the flow through placement and repair, `signoff run --early` on the placed database, and the floorplan and scan check with its bad-input cases.
+- Test command (what CI runs): `make ci`. It runs the model checks, `signoff run --only lock,design,bench,coverage,mutants` on dbf_1200, the port bench on the RTL, the flow through placement and repair, `signoff run --early` on the placed database, and the floorplan and scan check with its bad-input cases.
 - `make placed` builds through placement and repair; every stage saves a database in `build/dbf_1200/` and reruns only when the content of its inputs changes.
 - `make finish` builds through clock tree, routing and two ECO rounds to `build/dbf_1200/final.gds`, `final.odb`, `final.v` and `final.spef`.
-- `make signoff` builds the layout and its views, and runs the project's own checks (`make own-checks`: floorplan, scan and spare-cell targets, scan shift on the final netlist, four-state reset run, module-equiv, the hand-off harness, the SDC and pin-access checks, the pin comparison with 1.1, the ECO-round change case, the clock report) and the sign-off command, then adds the IR part of the hand-off.
+- `make signoff` builds the layout and its views, and runs the project's own checks (`make own-checks`: floorplan, scan and spare-cell targets, scan shift on the final netlist, four-state reset run, the port bench, module-equiv, the hand-off harness, the SDC and pin-access checks, the pin comparison with 1.1, the ECO-round change case, the clock report) and the sign-off command, then adds the IR part of the hand-off.
+- `make port-bench` runs the port bench on rtl/, and `make port-bench-fails` on release 2.0's RTL, where the three defect runs must fail.
 - `make spare-eco` runs the dry metal-only ECO on the final layout and sign-off's frozen and equiv checks on it.
 - `make release-1.0` and `make release-1.1` rebuild and judge the earlier releases from their release commits.
 - `make clock-report` gives insertion delay and skew by clock, mode and corner; `make pictures` draws the pictures in runs/.
