@@ -195,7 +195,7 @@ Two requests can meet on one register, one SRAM bank or one handshake. The table
    * - Stream error just before the take, or in its cycle
      - The bits clear 32 clk cycles after the take, so an error in a frame's last line reaches STATUS even when a COMMIT waits for that frame's end. A bit set in the take's cycle or later is kept.
      - dbf_axis_in, error_bits and errors_since_take. dbf_ctrl, errors_clear.
-     - port bench, last_line_error (LONG_LINE, SHORT_LINE and EARLY_FRAME at the frame's end with a COMMIT waiting)
+     - errors (LONG_LINE, SHORT_LINE and EARLY_FRAME in the last line with a COMMIT waiting). More widths and amounts: port bench, last_line_error.
    * - Next frame's rows 0 and 1 against the drain reads
      - The guard holds pixel (1, c) of the next frame until cycle T+W+c and pixel (2, 0) until T+2W+1. The FIFO fills meanwhile and s_axis_tready falls.
      - dbf_axis_in, guard_block from row1_open and row2_open
@@ -251,7 +251,7 @@ Two requests can meet on one register, one SRAM bank or one handshake. The table
    * - ring_rst_n during a packet
      - The packet is lost and ring_out_valid is low. A write in it changes no register, also when it is sampled on the first edge of the reset. The filter domain keeps running.
      - dbf_ring, ring_out_valid, shadow_write
-     - resets. Writes to every shadow register sampled on the reset's first edge: port bench, ring_reset_write.
+     - resets, with writes to WIDTH and AMP_TABLE sampled on the reset's first edge. Writes to every shadow register: port bench, ring_reset_write.
    * - ring_rst_n during the COMMIT handshake or the loads
      - PENDING clears. A set that the filter domain has taken is still loaded in full. BUSY stays high until the filter's acknowledge has fallen, because the acknowledge synchronizer resets to 1 and the filter holds its acknowledge for at least 32 clk cycles. A set not yet taken may or may not be applied, so software commits again.
      - dbf_ring, commit_req and u_sync_commit_ack. dbf_ctrl, commit_held.
@@ -263,7 +263,7 @@ Two requests can meet on one register, one SRAM bank or one handshake. The table
    * - Both resets
      - Each domain as in the rows above. The active registers hold their defaults and no request is pending. Every level between the domains falls at once with its reset input, so a request from before the resets is never taken, with both at their minimum in either order and at any phase of the clocks.
      - dbf_reset_sync in each domain. dbf_ring, commit_req, bist_req and bist_done. dbf_ctrl, commit_ack and bist_ack. dbf_axis_in, errors.
-     - resets. A COMMIT waiting for a frame's end, and power-up from random states: port bench, both_resets.
+     - resets, also with a COMMIT waiting for a frame's end at four phases. More phases and orders, and power-up from random states: port bench, both_resets.
 
 Resets
 ------

@@ -14,8 +14,8 @@ random      random frames, bubbles, tables and thresholds; INVALID flags; M = 0 
 geometry    widths 16 to 1,024 and heights 8 and up, both banks of a slot, bubble patterns in every word position
 backtoback  equal, wider and narrower next frames and a late first pixel, with pixels per cycle for each
 commit      sets racing the frame boundary cycle by cycle, sets before the first frame and in gaps, COMMIT while BUSY, AMP_SHIFT with its table
-errors      short and long lines, TUSER inside a frame, pixels between frames, too many lines, status bits
-resets      each reset alone and both, at minimum length, in each cycle of a commit handshake, first access after each; release 1.1: clk reset across the BIST acknowledge, phase 0
+errors      short and long lines, TUSER inside a frame, pixels between frames, too many lines, status bits, errors in the last line with a COMMIT waiting
+resets      each reset alone and both, at minimum length, in each cycle of a commit handshake, first access after each; release 1.1: clk reset across the BIST acknowledge, phase 0; shadow writes on the first edge of a ring reset; both resets with a COMMIT waiting
 bist        START during back-to-back frames, DONE right after START, START twice, clk reset during a run; release 1.1: clk reset across the acknowledge, phase 1
 bist_fault  stuck-at, transition and coupling faults, one in each of the eight banks; exact per-bank result; release 1.1: ring reset across the acknowledge
 vectors     the reference model's five frames
@@ -23,7 +23,7 @@ workload    the 1,024 x 40 power-virus frame; pixels per cycle; activity for pow
 apply       staged and all-at-once loads of every register across back-to-back frames; BUSY timing; a set written right after BUSY clears
 ==========  ===================================================================================================================================
 
-Every run takes ``+period_ns=0.833`` from release 2.0 on, so the bench, the workload and the power check run at the speed grade's clock. The bench is locked as release 1.1 left it.
+Every run takes ``+period_ns=0.833`` from release 2.0 on, so the bench, the workload and the power check run at the speed grade's clock. The bench is as release 1.1 left it, apart from the three steps for the defects that release 2.1 repairs.
 
 Release 1.1 added steps to three runs through the bench patch of eco1, now folded into the bench, so that the run count stays at twelve. Each step places a BIST run against ring_clk by holding back the last pixel of a 16 x 8 frame, and predicts the acknowledge from a calibration run without reset, since the stream resumes as the acknowledge rises (2,616 cycles after the take). A monitor records every span of s_axis_tready low, and STATUS is read once a ring cycle.
 
@@ -32,10 +32,22 @@ Release 1.1 added steps to three runs through the bench patch of eco1, now folde
 
 On the 1.0 RTL these steps fail in 12 of 50 clk steps and 42 of 54 ring steps (run 16, ``make eco1-bench-fails`` at the release commit of 1.1). On the 1.1 RTL, and on the RTL of release 2.0 at 833 ps, every step passes.
 
+The errors and resets runs hold a short form of three port bench runs (below), one step for each defect that release 2.1 repairs. The model clears the error bits of STATUS 32 clk cycles after a take and keeps a bit set from the take's cycle on. To place a reset inside a ring cycle, the testbench can apply ring_rst_n a set time before a ring_clk edge (ring_rst_lead_ps in the bench interface) instead of 50 ps after the falling edge.
+
+================================  ==========================================================================================================
+Step                              Stimulus and check
+================================  ==========================================================================================================
+last-line error (errors)          A 64 x 8 frame whose last line is 1 or 3 pixels long, 1 or 3 pixels short, or has TUSER without TLAST on (7, 63). A COMMIT of the same set is written once a quarter of the frame has been offered. STATUS is read once a ring cycle until 30 ring cycles after the frame. The error bit must read 1 in at least one read, no other error bit may read 1, and the bits must match the model at the end.
+shadow write in reset (resets)    A write to WIDTH in the ring cycle whose closing edge is the first of a four-cycle ring reset, with ring_rst_n falling 0.3, 5.0 and 9.7 ns before that edge, and a write to AMP_TABLE word 0x13 at 5.0 ns. The packet gets no answer and the old value reads back.
+held COMMIT in resets (resets)    A 16 x 8 set is committed while a frame is open, then ring_rst_n falls 0.3, 1.5, 2.7 and 3.5 ns after a ring_clk edge and rst_n less than one clk cycle later, and each is released at its minimum. PENDING and BUSY must read 0, and a 640-pixel line must pass with no error bit, where a taken 16 x 8 set would show LONG_LINE. A clk reset then drops the open frame.
+================================  ==========================================================================================================
+
+On the RTL of release 2.0 the errors run fails in the long lines, the line 1 pixel short and the TUSER case, and the resets run in all four shadow writes and in the held COMMIT at 0.3, 1.5 and 2.7 ns. The line 3 pixels short and the held COMMIT at 3.5 ns pass there. On the RTL of release 2.1 every step passes.
+
 Port bench
 ----------
 
-The port bench (tests/ports/, ``make port-bench``) is a second testbench of the same top, run by the project rather than by sign-off, because the locked bench already holds the twelve runs that sign-off allows. It drives the ports only and compares the block with itself: a golden output frame is captured in the same run after a long, clean reset with the default settings. Verilator builds it with random initial values, and both reset pins fall 0.1 ns after time 0, as silicon sees a level.
+The port bench (tests/ports/, ``make port-bench``) is a second testbench of the same top, run by the project rather than by sign-off, because the sign-off bench already holds the twelve runs that sign-off allows. Short forms of three of its runs are steps of the errors and resets runs (above). It drives the ports only and compares the block with itself: a golden output frame is captured in the same run after a long, clean reset with the default settings. Verilator builds it with random initial values, and both reset pins fall 0.1 ns after time 0, as silicon sees a level.
 
 ================  ==============================================================================================================
 Run               What it covers

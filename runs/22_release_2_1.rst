@@ -15,7 +15,7 @@ A shadow write sampled by the first ring_clk edge of a ring reset was applied al
 Run 22a: the port bench
 -----------------------
 
-The locked bench has the twelve runs that sign-off allows, so the cases went into a bench of their own (tests/ports, doc/verification.rst). ``make port-bench-fails`` runs it on release 2.0's RTL (``git archive 9c10598``)::
+The sign-off bench has the twelve runs that sign-off allows, so the full sweeps went into a bench of their own (tests/ports, doc/verification.rst), and a short step for each case joined the sign-off bench's errors and resets runs (below). ``make port-bench-fails`` runs it on release 2.0's RTL (``git archive 9c10598``)::
 
     FAIL  both_resets (16 s): ERROR [271969.400 ns] errors: resets 0.3 ns after a ring edge, clk edge 0.125 ns after the fall, order 0: STATUS error bits 1000 after the frame
     FAIL  last_line_error (1 s): ERROR [1439.400 ns] seen: W 64, last line 1 pixels long: LONG_LINE read 1 in 0 of 60 STATUS reads
@@ -34,7 +34,17 @@ On 2.0 the held COMMIT fails at 27 of 216 points, all with both resets falling t
     FIGURE width_mix_pixels_per_cycle 0.99762
     port bench: 44 runs on rtl, 0 wrong
 
-The 44 runs include 20 in which one expected value is spoiled, each of which must fail on that check. The whole bench takes about a minute with its build. The locked bench passes 16 of 16 on the mended RTL (``--only design,bench``), coverage stays at 100% of lines and branches, and the mutant draw leaves the same three survivors (29 of 30, control 18 of 20).
+The 44 runs include 20 in which one expected value is spoiled, each of which must fail on that check. The whole bench takes about a minute with its build. The sign-off bench as it stood passes 16 of 16 on the mended RTL (``--only design,bench``), coverage stays at 100% of lines and branches, and the mutant draw leaves the same three survivors (29 of 30, control 18 of 20).
+
+The sign-off bench's errors and resets runs gained one short step for each case (doc/verification.rst), with its model clearing the error bits 32 clk cycles after a take. Built against release 2.0's RTL (``--only design,bench`` with a design file that names the RTL of 9c10598, kept outside the tree), the two runs fail and the other ten pass::
+
+    ERROR [15808.317 ns, clk cycle 18977] last line 1 pixels long, W 64 with a COMMIT waiting: LONG_LINE read 1 in none of 59 STATUS reads
+    BENCH FAIL: 4 error(s) in test errors, first: last line 1 pixels long, W 64 with a COMMIT waiting: LONG_LINE read 1 in none of 59 STATUS reads
+    ERROR [20788.317 ns, clk cycle 24955] WIDTH written 0.3 ns before the first edge of a ring reset: reads 0030 after the reset, expected 0020
+    ERROR [22548.317 ns, clk cycle 27068] both resets 0.3 ns after a ring edge with a COMMIT waiting: STATUS error bits 0010, expected 0000
+    BENCH FAIL: 7 error(s) in test resets, first: WIDTH written 0.3 ns before the first edge of a ring reset: reads 0030 after the reset, expected 0020
+
+Two points pass on 2.0's RTL by themselves: the last line 3 pixels short, and both resets 3.5 ns after the ring edge. The step that holds each still fails. The held-COMMIT step only shows that the default WIDTH is back (a 640-pixel line raises no LONG_LINE); HEIGHT and the tables after the resets are checked by the port bench alone. On 2.1's RTL all twelve runs pass, and ``--only design,bench,coverage,mutants,gatesim,lock`` on run 22c's layout gave bench 16 of 16, coverage 100% of lines and branches, mutants 29 of 30 and 18 of 20 (the same survivors), and gatesim 24 of 24 on the synthesized and final netlists.
 
 width_mix measures throughput across frames of alternating width. Each change from 320 to 160 columns holds s_axis_tready low for 159 and then 161 cycles, 2(W - W') in all, and no widening change stalls: 0.99762 pixel per cycle on 2.0's RTL and on 2.1's. This is listed as a miss of the throughput clause (README, What stays open).
 
@@ -128,6 +138,6 @@ DRT-1231 did not appear on this layout.
 Not run
 -------
 
-- The port bench was not run on the final netlist; the locked bench's gate-level runs were (sign-off gatesim).
+- The port bench was not run on the final netlist; the sign-off bench's gate-level runs were (sign-off gatesim), its new steps among them.
 - The exact 32-cycle timing of the error clear is not checked by any bench; the port bench checks that a bit is seen at least once and reads 0 thirty ring cycles after the frame.
 - The 1.x RTL has the same three code paths (read in the release commits, not run through the port bench).

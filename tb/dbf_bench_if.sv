@@ -6,6 +6,8 @@ interface dbf_bench_if;
   logic        ring_clk = 1'b0;
   logic        rst_n = 1'b0;
   logic        ring_rst_n = 1'b0;
+  logic        ring_rst_pin;            // ring_rst_n as the design sees it
+  int          ring_rst_lead_ps = 0;    // 0, or ring_rst_n changes this long before a ring_clk edge
   logic        test_mode = 1'b0;
 
   logic        s_axis_tvalid = 1'b0;

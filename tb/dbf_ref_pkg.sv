@@ -263,7 +263,8 @@ package dbf_ref_pkg;
     bit          long_drop = 1'b0;
     bit          stopped = 1'b0;
     bit          bist_pending = 1'b0;
-    bit          take_pending = 1'b0;  // error bits clear on the take
+    bit          take_pending = 1'b0;  // error bits clear 32 cycles after the take
+    longint      clear_due = -1;       // cycle of that clear
     longint      bist_take = 0;
     longint      bist_resume = 0;
     int          frame_w = 16;
@@ -277,6 +278,7 @@ package dbf_ref_pkg;
     int          prev_w = 0;
     logic [31:0] frame_pixels[];
     logic [3:0]  status_bits = 4'h0;  // STATUS bits 11:8
+    logic [3:0]  since_take = 4'h0;   // bits set from the last take on, kept by its clear
     int          frames_started = 0;
     int          frames_ended = 0;
     int          frames_output = 0;
@@ -330,8 +332,10 @@ package dbf_ref_pkg;
       stopped = 1'b0;
       bist_pending = 1'b0;
       take_pending = 1'b0;
+      clear_due = -1;
       have_prev = 1'b0;
       status_bits = 4'h0;
+      since_take = 4'h0;
       expected.delete();
       out_reported = 1'b1;
     endfunction
@@ -465,11 +469,16 @@ package dbf_ref_pkg;
       early_pad = 1'b0;
     endfunction
 
+    function void flag(int status_bit);
+      status_bits[status_bit - 8] = 1'b1;
+      since_take[status_bit - 8] = 1'b1;
+    endfunction
+
     function void forward_head(item_t head, longint at);
       bit short_line = head.last && col < frame_w - 1;
       bit long_line = !head.last && col == frame_w - 1;
-      if (short_line) status_bits[ST_SHORT_LINE - 8] = 1'b1;
-      if (long_line) status_bits[ST_LONG_LINE - 8] = 1'b1;
+      if (short_line) flag(ST_SHORT_LINE);
+      if (long_line) flag(ST_LONG_LINE);
       forward(head.data, at);
       if (short_line) short_pad = 1'b1;
       if (long_line) long_drop = 1'b1;
@@ -480,8 +489,13 @@ package dbf_ref_pkg;
       item_t head;
 
       if (!in_frame && take_pending) begin
-        status_bits = 4'h0;
         take_pending = 1'b0;
+        clear_due = at + 32;
+        since_take = 4'h0;
+      end
+      if (clear_due >= 0 && at >= clear_due) begin
+        status_bits = since_take;
+        clear_due = -1;
       end
       if (stopped) return;
       if (!in_frame && bist_pending) begin
@@ -507,13 +521,13 @@ package dbf_ref_pkg;
         end else if (long_drop) begin
           if (head.last) long_drop = 1'b0;
         end else begin
-          status_bits[ST_NO_FRAME_START - 8] = 1'b1;
+          flag(ST_NO_FRAME_START);
         end
         return;
       end
 
       if (head.user) begin
-        status_bits[ST_EARLY_FRAME - 8] = 1'b1;
+        flag(ST_EARLY_FRAME);
         long_drop = 1'b0;
         early_pad = 1'b1;
         if (guard_open(at)) forward(PAD_PIXEL, at);

@@ -198,7 +198,7 @@ package dbf_suite_pkg;
       forever begin
         @(posedge bus.ring_clk);
         ring_cycle++;
-        ring_rst_seen = bus.ring_rst_n || bus.test_mode;
+        ring_rst_seen = bus.ring_rst_pin || bus.test_mode;
         ring_prev_valid = bus.ring_in_valid;
         ring_prev_data = bus.ring_in_data;
         ring_edge_ns = $realtime;
@@ -1288,9 +1288,88 @@ package dbf_suite_pkg;
       push_items(items, starts);
     endtask
 
+    function string error_name(int status_bit);
+      case (status_bit)
+        ST_SHORT_LINE:  return "SHORT_LINE";
+        ST_LONG_LINE:   return "LONG_LINE";
+        ST_EARLY_FRAME: return "EARLY_FRAME";
+        default:        return "NO_FRAME_START";
+      endcase
+    endfunction
+
+    // The last line breaks the framing while a COMMIT waits for the frame's end, so the take follows the error
+    // within a few cycles. STATUS is read once a ring cycle from the COMMIT until 30 ring cycles after the last
+    // pixel, and the error must show in at least one read.
+    task last_line_error(int set_id, int status_bit, int amount);
+      item_t       items[$];
+      item_t       next_frame[$];
+      item_t       extra;
+      logic [15:0] status;
+      logic [3:0]  others;
+      dbf_set      s = model.set_pool[set_id];
+      int          w = s.width;
+      int          last = (s.height - 1) * w;
+      int          starts = 1;
+      int          reads = 0;
+      int          seen = 0;
+      int          after = 0;
+      string       where;
+
+      settle_busy();
+      make_scene(w, s.height, 5);
+      build_frame(items, model.add_plan(set_id, set_id, -1), 0, 10);
+      case (status_bit)
+        ST_LONG_LINE: begin
+          where = $sformatf("last line %0d pixels long", amount);
+          items[items.size() - 1].last = 1'b0;
+          for (int i = 0; i < amount; i++) begin
+            extra = items[last + i];
+            extra.last = i == amount - 1;
+            items.push_back(extra);
+          end
+        end
+        ST_SHORT_LINE: begin
+          where = $sformatf("last line %0d pixels short", amount);
+          while (items.size() > last + w - amount) items.delete(items.size() - 1);
+          items[items.size() - 1].last = 1'b1;
+        end
+        default: begin
+          where = "TUSER on (H-1, W-1)";
+          void'(items.pop_back());
+          make_scene(w, s.height, 5);
+          build_frame(next_frame, model.add_plan(set_id, set_id, -1), 0, 0);
+          foreach (next_frame[i]) items.push_back(next_frame[i]);
+          starts = 2;
+        end
+      endcase
+      where = $sformatf("%s, W %0d with a COMMIT waiting", where, w);
+      push_items(items, starts);
+
+      while (source_queue.size() > items.size() - w * s.height / 4) @(negedge bus.clk);
+      commit_only();
+      while (after < 30) begin
+        read_status(status);
+        reads++;
+        if (status[status_bit] === 1'b1) seen++;
+        others = status[11:8];
+        others[status_bit - 8] = 1'b0;
+        if (others !== 4'b0000)
+          fail($sformatf("%s: STATUS error bits %b in read %0d, only %s expected", where, status[11:8], reads,
+                         error_name(status_bit)));
+        if (source_queue.size() == 0 && !offering) after++;
+      end
+      if (seen == 0)
+        fail($sformatf("%s: %s read 1 in none of %0d STATUS reads", where, error_name(status_bit), reads));
+      if (status[11:8] !== model.status_bits)
+        fail($sformatf("%s: STATUS error bits %b 30 ring cycles after the frame, expected %b", where, status[11:8],
+                       model.status_bits));
+      wait_idle();
+      check_error_bits(where);
+    endtask
+
     task test_errors();
       logic [15:0] value;
-      int          set_e, set_f;
+      int          set_e, set_f, set_g;
       logic [15:0] bad[$] = '{16'd17, 16'd14, 16'd1026, 16'd0};
 
       wait_released();
@@ -1373,6 +1452,14 @@ package dbf_suite_pkg;
       play(set_e, 0, 0);
       wait_idle();
       check_error_bits("geometry refused");
+
+      // error in the last line with a COMMIT waiting
+      set_g = model.add_set(make_set(64, 8, 1'b1));
+      commit_set(model.set_pool[set_g]);
+      queued_set = set_g;
+      for (int amount = 1; amount <= 3; amount += 2) last_line_error(set_g, ST_LONG_LINE, amount);
+      for (int amount = 1; amount <= 3; amount += 2) last_line_error(set_g, ST_SHORT_LINE, amount);
+      last_line_error(set_g, ST_EARLY_FRAME, 0);
     endtask
 
     // TEST: RESETS
@@ -1401,9 +1488,115 @@ package dbf_suite_pkg;
       while (!model.probe_accepted && !finished) @(negedge bus.clk);
     endtask
 
+    // A shadow write is sampled on the first edge of a ring reset that falls lead_ps before that edge. Its packet
+    // is lost and the register must keep its value.
+    task lost_shadow_write(string name, logic [7:0] address, logic [15:0] old_value, logic [15:0] new_value,
+                           int lead_ps);
+      logic [15:0] value;
+      logic [31:0] answer;
+      bit          answered;
+      longint      edge_at;
+      string       where = $sformatf("%s written %0.1f ns before the first edge of a ring reset", name,
+                                     lead_ps / 1000.0);
+
+      settle_busy();
+      reg_write(address, old_value);
+      reg_read(address, value);
+      if (value !== old_value) fail($sformatf("%s: reads %h before the reset, written %h", where, value, old_value));
+      read_status(value);
+      if (value[ST_BUSY] !== 1'b0) fail($sformatf("%s: STATUS %h before the reset, expected BUSY 0", where, value));
+
+      bus.ring_rst_lead_ps = lead_ps;
+      edge_at = ring_cycle + 3;
+      wait_ps(ring_edge_ps(edge_at - 2) + 100);
+      ring_rst_hold = 4;
+      wait_ps(ring_edge_ps(edge_at - 1) + 100);
+      ring_access({4'h1, 1'b1, 1'b0, RESP_NONE, address, new_value}, answered, answer);
+      if (answered !== 1'b0) fail($sformatf("%s: answered with %h", where, answer));
+      wait_ps(ring_edge_ps(edge_at + 1) + 100);
+      wait_released();
+      bus.ring_rst_lead_ps = 0;
+      if (ring_release != edge_at + 4)
+        fail($sformatf("bench: %s: ring reset released at ring edge %0d, planned %0d", where, ring_release,
+                       edge_at + 4));
+      reg_read(address, value);
+      if (value !== old_value) fail($sformatf("%s: reads %h after the reset, expected %h", where, value, old_value));
+    endtask
+
+    // first pixels of a frame, line 0 only
+    task push_line_start(int set_id, int count);
+      item_t items[$];
+      int    w = model.set_pool[set_id].width;
+      int    plan = model.add_plan(set_id, set_id, -1);
+      for (int c = 0; c < count; c++) begin
+        item_t item;
+        item.data = make_pixel(rng.range(0, 4095), rng.range(0, 4095), rng.range(1, 15), 1'b0);
+        item.user = c == 0;
+        item.last = c == w - 1;
+        item.delay = 0;
+        item.at = 0;
+        item.plan = c == 0 ? plan : -1;
+        item.tag = next_tag;
+        item.probe = 1'b0;
+        items.push_back(item);
+      end
+      next_tag++;
+      push_items(items, 1);
+      while (source_queue.size() > 0 || offering || model.fifo.size() > 0) @(negedge bus.clk);
+    endtask
+
+    // A COMMIT waits for the end of an open frame when both resets fall, ring_rst_n offset_ps after a ring_clk
+    // edge and rst_n less than a clk cycle later, each held for its minimum. A line of the default width must
+    // then pass without a framing error. A set taken from before the resets would make it a long line.
+    task resets_with_commit(int offset_ps, int set_open, int set_default);
+      logic [15:0] status;
+      longint      ring_fall_edge, clk_fall;
+      string       where = $sformatf("both resets %0.1f ns after a ring edge with a COMMIT waiting",
+                                     offset_ps / 1000.0);
+
+      settle_busy();
+      push_line_start(set_open, 24);
+      commit_only();
+      repeat (4) @(negedge bus.ring_clk);
+      read_status(status);
+      if (status[ST_PENDING] !== 1'b1) fail($sformatf("%s: STATUS %h in the open frame, expected PENDING", where,
+                                                      status));
+
+      // both resets
+      bus.ring_rst_lead_ps = 10000 - offset_ps;
+      ring_fall_edge = ring_cycle + 3;
+      clk_fall = cycle;
+      while (clk_edge_ps(clk_fall) + bus.period_ps / 2 + 50 < ring_edge_ps(ring_fall_edge) + offset_ps) clk_fall++;
+      wait_ps(ring_edge_ps(ring_fall_edge - 1) + 100);
+      ring_rst_hold = 4;
+      wait_ps(clk_edge_ps(clk_fall) + 100);
+      rst_hold = 4;
+      wait_ps(ring_edge_ps(ring_fall_edge + 2) + 100);
+      if (!in_reset && release_cycle < clk_fall)
+        fail($sformatf("bench: %s: no clk reset from cycle %0d", where, clk_fall));
+      wait_released();
+      bus.ring_rst_lead_ps = 0;
+
+      read_status(status);
+      if (status[ST_PENDING] !== 1'b0) fail($sformatf("%s: STATUS %h after the resets, expected no PENDING", where,
+                                                      status));
+      settle_busy(20);
+      read_status(status);
+      if (status[ST_PENDING] !== 1'b0 || status[ST_BUSY] !== 1'b0)
+        fail($sformatf("%s: STATUS %h after the resets, expected neither PENDING nor BUSY", where, status));
+
+      // default width, then a clk reset to drop the open frame
+      push_line_start(set_default, model.set_pool[set_default].width);
+      check_error_bits(where);
+      clock_reset();
+    endtask
+
     task test_resets();
       logic [15:0] value;
-      int          set_a, set_b, polls, ended;
+      int          set_a, set_b, set_c, set_default, polls, ended;
+      int          leads[3] = '{300, 5000, 9700};
+      int          offsets[4] = '{300, 1500, 2700, 3500};
+      dbf_set      defaults = new();
 
       wait_released();
       detect_taps();
@@ -1547,6 +1740,23 @@ package dbf_suite_pkg;
         wait_idle();
       end
       check_error_bits("resets");
+
+      // shadow write sampled on the first edge of a ring reset
+      $display("INFO resets: shadow writes into a ring reset at cycle %0d", cycle);
+      foreach (leads[i])
+        lost_shadow_write("WIDTH", REG_WIDTH, 16'(model.set_pool[set_a].width), 16'd48, leads[i]);
+      lost_shadow_write("AMP_TABLE 0x13", REG_AMP_TABLE + 8'd3, model.set_pool[set_a].register(REG_AMP_TABLE + 8'd3),
+                        ~model.set_pool[set_a].register(REG_AMP_TABLE + 8'd3), 5000);
+
+      // both resets with a COMMIT waiting for the end of an open frame
+      $display("INFO resets: both resets with a COMMIT waiting at cycle %0d", cycle);
+      set_c = model.add_set(make_set(16, 8, 1'b1));
+      set_default = model.add_set(defaults);
+      settle_busy();
+      write_set(model.set_pool[set_c]);
+      resets_with_commit(offsets[0], queued_set, set_default);
+      for (int i = 1; i < 4; i++) resets_with_commit(offsets[i], set_default, set_default);
+      queued_set = -1;
 
       // clk reset around the BIST hand-back
       clk_reset_sweep(0);

@@ -59,10 +59,24 @@ module dbf_tb;
 
   always @(negedge bus.ring_clk) begin
     #0.05;
-    ring_rst_n = bus.ring_rst_n;
+    if (bus.ring_rst_lead_ps == 0) ring_rst_n = bus.ring_rst_n;
     ring_in_valid = bus.ring_in_valid;
     ring_in_data = bus.ring_in_data;
   end
+
+  // With a lead set, ring_rst_n takes the value sampled at a ring_clk edge and applies it that long before the
+  // next edge, so it reaches the design one ring cycle later than in the default timing.
+  logic ring_rst_level;
+
+  always @(posedge bus.ring_clk) begin
+    if (bus.ring_rst_lead_ps > 0) begin
+      ring_rst_level = bus.ring_rst_n;
+      #(real'(10000 - bus.ring_rst_lead_ps) / 1000.0);
+      ring_rst_n = ring_rst_level;
+    end
+  end
+
+  assign bus.ring_rst_pin = ring_rst_n;
 
   // DUT
   dbf dut (

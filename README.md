@@ -1,6 +1,6 @@
 # Dragonet-DBF
 
-Dragonet-DBF is the amplitude-guided joint bilateral depth filter of the headset SoC. It takes 32-bit depth pixels from the time-of-flight engine on an AXI4-Stream slave, filters each one over a 5x5 window (13 taps) with range and amplitude weights from programmable tables, replaces pixels across a depth step by the normalized weighted depth, and sends depth and confidence on a valid-only stream at one pixel per cycle. Four lines sit in eight 256x64 SRAMs. A register ring on its own 100 MHz clock loads the tables and runs March C- BIST. The block is built in ASAP7 in an L-shaped outline. Release 2.0 runs clk at 833 ps (1.2 GHz), and the same layout serves the 1.125 GHz (889 ps) part with the 1.x SDC.
+Dragonet-DBF is the amplitude-guided joint bilateral depth filter of the headset SoC. It takes 32-bit depth pixels from the time-of-flight engine on an AXI4-Stream slave, filters each one over a 5x5 window (13 taps) with range and amplitude weights from programmable tables, replaces pixels across a depth step by the normalized weighted depth, and sends depth and confidence on a valid-only stream at one pixel per cycle. Four lines sit in eight 256x64 SRAMs. A register ring on its own 100 MHz clock loads the tables and runs March C- BIST. The block is built in ASAP7 in an L-shaped outline. Releases 2.0 and 2.1 run clk at 833 ps (1.2 GHz), and the same layout serves the 1.125 GHz (889 ps) part with the 1.x SDC.
 
 ![Layout of dbf at 833 ps, release 2.1 (run 22, commit e2177b0): L outline, eight SRAMs, standard-cell area, the 15 spare groups in red, pin groups](runs/dbf_overview.png)
 
@@ -13,13 +13,13 @@ What changed from 2.0, and why:
 - **Both resets no longer apply a COMMIT made before them.** PENDING, START and BIST_DONE cleared only on a ring_clk edge, up to 10 ns after ring_rst_n fell, while a clk reset at its four-cycle minimum ends within about 5 ns, so the filter domain could take a request from before the resets (wrong data after recovery from a stopped stream, and a garbage set at power-up in about a third of start states). Every level that crosses between the domains is now forced low by its own domain's synchronized reset, which falls at once with the reset pin. A COMMIT pending over a clk reset alone is still taken again, in cycle R+4.
 - **A stream error at a frame's end reaches STATUS when a COMMIT waits.** The take cleared the error bits one clk cycle after the last line set them, shorter than a ring_clk period. The bits now clear 32 clk cycles after the take, and a bit set again from the take's cycle on stays.
 - **A shadow write sampled on the first edge of a ring reset is not applied.** Its packet was lost, but the shadow word's clock gate opened. The write strobe now has a reset term.
-- **Tests.** A port bench (tests/ports, `make port-bench`) drives each case through the ports: both resets at their minimum over 216 timings and 16 random power-up states, errors in a frame's last line with a COMMIT waiting, and shadow writes on a ring reset's first edge over 504 timings. On release 2.0's RTL the three defect runs fail (`make port-bench-fails`); on 2.1 every run passes. The locked bench passes 16 of 16 on both.
+- **Tests.** A port bench (tests/ports, `make port-bench`) drives each case through the ports: both resets at their minimum over 216 timings and 16 random power-up states, errors in a frame's last line with a COMMIT waiting, and shadow writes on a ring reset's first edge over 504 timings. On release 2.0's RTL the three defect runs fail (`make port-bench-fails`); on 2.1 every run passes. The sign-off bench (tb/) holds the twelve runs that sign-off allows, so a short step for each case joined its errors and resets runs: on 2.0's RTL those two runs fail, on 2.1's all twelve pass, on the final netlist too.
 - **New layout.** The same flow, outline, pins and pin order (LEF and pin order equal to 2.0's and 1.1's). Routed setup at SS came out at +34.3 ps with no ECO change (release 2.0's routed extraction read -21.4 ps and needed 19 threshold-voltage swaps).
 
 | Run | Verdict |
 |---|---|
 | Run 22: `signoff run signoff/dbf_1200.toml --record` on the layout of e2177b0 | `SIGNOFF FAIL dbf_1200: 27 passed; failed: lock, crossings`; figures in runs/signoff.csv. Neither failure was in the layout: the locked limits had gained dbf_1125.limits.toml, and the crossing entries lacked the reset gates (both mended in 9458c04, `--only crossings,lock` passes) |
-| Run 22c: `make signoff` from a clean checkout (clone of e2177b0 built from an empty folder, brought forward to 9458c04 before its sign-off step) | `SIGNOFF PASS dbf_1200: 29 passed; not applicable: lock, frozen, antenna, levels, faults`, views rebuilt equal (13 of 13), figures equal to run 22's (record 24 of 24); own checks pass, the port bench among them; every stage database byte for byte run 22's |
+| Run 22c: `make signoff` from a clean checkout (clone of e2177b0 built from an empty folder, brought forward to 9458c04 before its sign-off step) | `SIGNOFF PASS dbf_1200: 29 passed; not applicable: lock, frozen, antenna, levels, faults`, views rebuilt equal (13 of 13), figures equal to run 22's (record 24 of 24); own checks pass, the port bench among them; every stage database compared byte for byte equal to run 22's |
 | Run 22a: `make port-bench-fails` and `make port-bench` | release 2.0's RTL: both_resets (27 of 216 points), last_line_error, ring_reset_write and 3 of 8 power-ups with clk first fail; release 2.1's RTL: 44 of 44 runs pass, each check also failing once on a spoiled value |
 | Run 22r: `signoff run signoff/dbf_1200.toml --release` at cced99c on run 22c's layout | `SIGNOFF PASS dbf_1200: 30 passed; not applicable: frozen, antenna, levels, faults` (release true: lock compared, views and figures equal, nothing pending) |
 | Run 22s: `make spare-eco` on run 22's layout | `PASS frozen` (base layers kept, 0 cells changed) and `PASS equiv`, 0 router markers in the first attempt, 17 nets with changed wires |
@@ -98,7 +98,7 @@ To build release 2.1 and its views from a checkout: `make signoff` (the flow run
 ## Layout of the repository
 
 - `rtl/`: SystemVerilog, one module per file; top `dbf`.
-- `tb/`: the self-checking testbench and the SRAM simulation model, as locked for release 1.1.
+- `tb/`: the self-checking testbench and the SRAM simulation model, as release 1.1 left it with steps for the three defects that 2.1 repairs.
 - `model/`: the bit-exact reference model and the vector generator; `tests/`: model checks, test inputs, the port bench (`tests/ports/`), the four-state and scan-shift benches.
 - `constraints/`: SDC for the `func` and `shift` modes at 833 ps.
 - `flow/`: ORFS synthesis settings and the project's own OpenROAD stages, the spare cells and the dry metal-only ECO among them.
