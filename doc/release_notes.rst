@@ -4,7 +4,7 @@ Release notes
 Release 2.1
 -----------
 
-Release 2.1 of Dragonet-DBF repairs three RTL defects of release 2.0 and is laid out again by the same flow, with the outline, pins and pin order of 2.0 and 1.1 (configuration dbf_1200, clk at 833 ps). It is built from commit e2177b0 and released at commit cced99c. Software sees the change only in the three cases below.
+Release 2.1 of Dragonet-DBF repairs three RTL defects of release 2.0 and is laid out again by the same flow, with the outline, pins and pin order of 2.0 and 1.1 (configuration dbf_1200, clk at 833 ps). It is built from commit e2177b0 and released at commit aca6899. Software sees the change only in the three cases below.
 
 RTL defects repaired
 ~~~~~~~~~~~~~~~~~~~~
@@ -27,6 +27,7 @@ Verdicts
 - Run 22, ``signoff run signoff/dbf_1200.toml --record`` on the layout of e2177b0: every check passed but lock and crossings, both on configuration (the locked dbf_1125 limits not yet copied, the reset gates not yet listed as crossings), mended without touching the layout.
 - Run 22c, ``make signoff`` from a clean checkout: ``SIGNOFF PASS dbf_1200: 29 passed; not applicable: lock, frozen, antenna, levels, faults``, every view rebuilt equal, every figure equal to run 22's, the own checks passing.
 - Run 22r, ``signoff run signoff/dbf_1200.toml --release`` at cced99c on run 22c's layout: ``SIGNOFF PASS dbf_1200: 30 passed; not applicable: frozen, antenna, levels, faults``, with the lock compared and nothing pending.
+- Run 22f, the same release run at aca6899, after the sign-off bench gained a step for each defect: ``SIGNOFF PASS dbf_1200: 30 passed``, release true.
 - Run 22s, the dry metal-only ECO on the layout: frozen (base layers kept) and equiv pass, 0 router markers in the first attempt.
 
 Figures (run 22): setup +34.3 ps at SS with no ECO change, hold +7.1 ps at FF, data slew at most 185.7 ps (limit 187), clock-pin slew 41.7 ps at TT, port skew 23.4 ps of 41.65 (clk), SLVT 24.4% of 48,824 cells, 240 spare cells, utilization 54.7% routed, 77.6 mW at the virus workload and IR drop 1.72% VDD and 1.76% VSS (both conservative estimates). The views in views/ come from this layout; the LEF and the pin order equal release 2.0's and 1.1's.

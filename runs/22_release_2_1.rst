@@ -1,7 +1,7 @@
 Run 22: release 2.1
 ===================
 
-Release 2.0's RTL had three defects, each shown at the ports with legal input. Run 22a shows them with a new testbench and shows them gone on the mended RTL (commit e2177b0). Run 22 lays the mended RTL out with the unchanged flow and records its figures, run 22c rebuilds the layout from a clean checkout and signs it off, run 22r is the release run, and run 22s is the dry metal-only ECO on the layout.
+Release 2.0's RTL had three defects, each shown at the ports with legal input. Run 22a shows them with a new testbench and shows them gone on the mended RTL (commit e2177b0). Run 22 lays the mended RTL out with the unchanged flow and records its figures, run 22c rebuilds the layout from a clean checkout and signs it off, runs 22r and 22f are release runs, and run 22s is the dry metal-only ECO on the layout.
 
 Causes and mends
 ----------------
@@ -124,6 +124,8 @@ Run 22r: the release run
     SIGNOFF PASS dbf_1200: 30 passed; not applicable: frozen, antenna, levels, faults
 
 and report.json gives release true. ``.ci/run`` in a fresh clone of cced99c with an empty HOME passed 7 of 7 (the port bench among them).
+
+Run 22f is the same release run at commit aca6899, after the bench steps above joined the errors and resets runs (no stage input changed): ``SIGNOFF PASS dbf_1200: 30 passed; not applicable: frozen, antenna, levels, faults``, release true. Release 2.1 is released at aca6899. ``.ci/run`` in a fresh clone of aca6899 with an empty HOME passed 7 of 7.
 
 Run 22s: dry metal-only ECO
 ---------------------------

@@ -69,6 +69,7 @@ Run  Date        Commit   Stage reached       WNS    TNS  Hold  Overflow  DRC  A
 22   2026-12-27  e2177b0  sign-off (whole)    +34.3  0    +7.1  0         0    6,772     placed +30.8, tree +31.3, global route +15.5; ECO rounds change nothing; --record FAIL on lock and crossings (configuration)
 22c  2026-12-27  9458c04  sign-off (whole)    +34.3  0    +7.1  0         0    6,772     make signoff from a fresh clone of e2177b0 (empty folder): SIGNOFF PASS, 29 checks; own checks pass; layout equal to run 22's
 22r  2026-12-27  cced99c  release run         +34.3  0    +7.1  0         0    6,772     signoff run --release on run 22c's layout: SIGNOFF PASS, 30 checks, lock compared, nothing pending
+22f  2026-12-27  aca6899  release run         +34.3  0    +7.1  0         0    6,772     --release again after the bench steps for the three defects: SIGNOFF PASS, 30 checks; release 2.1's commit
 22s  2026-12-27  9458c04  dry metal-only ECO  -      -    -     -         0    6,772     spare BUFx2 into a ring net on run 22's layout: first attempt clean; frozen (base layers) and equiv pass, 17 nets with changed wires
 ===  ==========  =======  ==================  =====  ===  ====  ========  ===  ========  =========================================================================================
 

@@ -6,7 +6,7 @@ Dragonet-DBF is the amplitude-guided joint bilateral depth filter of the headset
 
 ## Release 2.1
 
-**Release 2.1 is release 2.0 with three RTL defects repaired and the block laid out again (configuration dbf_1200, clk at 833 ps), signed off: `SIGNOFF PASS dbf_1200: 29 passed`.** It is released at commit cced99c, whose flow builds the layout of commit e2177b0 byte for byte; run 22c, `make signoff` from a clean checkout, and run 22r, the release run, are in the table below. Record: runs/22_release_2_1.rst; notes: doc/release_notes.rst.
+**Release 2.1 is release 2.0 with three RTL defects repaired and the block laid out again (configuration dbf_1200, clk at 833 ps), signed off: `SIGNOFF PASS dbf_1200: 29 passed`.** It is released at commit aca6899, whose flow builds the layout of commit e2177b0 byte for byte; run 22c, `make signoff` from a clean checkout, and run 22f, the release run at aca6899, are in the table below. Record: runs/22_release_2_1.rst; notes: doc/release_notes.rst.
 
 What changed from 2.0, and why:
 
@@ -22,6 +22,7 @@ What changed from 2.0, and why:
 | Run 22c: `make signoff` from a clean checkout (clone of e2177b0 built from an empty folder, brought forward to 9458c04 before its sign-off step) | `SIGNOFF PASS dbf_1200: 29 passed; not applicable: lock, frozen, antenna, levels, faults`, views rebuilt equal (13 of 13), figures equal to run 22's (record 24 of 24); own checks pass, the port bench among them; every stage database compared byte for byte equal to run 22's |
 | Run 22a: `make port-bench-fails` and `make port-bench` | release 2.0's RTL: both_resets (27 of 216 points), last_line_error, ring_reset_write and 3 of 8 power-ups with clk first fail; release 2.1's RTL: 44 of 44 runs pass, each check also failing once on a spoiled value |
 | Run 22r: `signoff run signoff/dbf_1200.toml --release` at cced99c on run 22c's layout | `SIGNOFF PASS dbf_1200: 30 passed; not applicable: frozen, antenna, levels, faults` (release true: lock compared, views and figures equal, nothing pending) |
+| Run 22f: `signoff run signoff/dbf_1200.toml --release` at aca6899 (the bench with its new steps) on run 22c's layout | `SIGNOFF PASS dbf_1200: 30 passed; not applicable: frozen, antenna, levels, faults` (release true) |
 | Run 22s: `make spare-eco` on run 22's layout | `PASS frozen` (base layers kept, 0 cells changed) and `PASS equiv`, 0 router markers in the first attempt, 17 nets with changed wires |
 
 ## Status
@@ -54,7 +55,7 @@ Figures of release 2.1 come from runs 22 and 22c (the layout of commit e2177b0),
 | Placed instances | about 50,000 | 48,824 standard cells (taps and fill aside) and 8 SRAMs | 49,959 |
 | Resets and handshakes | each reset's minimum covers every handshake, tested together from a random start | both resets at their minimum in three orders and at 72 phases, and 16 random power-up states (port bench); the locked bench's reset steps | failed both-resets cases (port bench on 2.0's RTL) |
 | Function | bench, coverage, mutants, gatesim, equivalence | bench 16 of 16 at 833 ps, port bench 44 of 44, coverage 100% of lines and branches, mutants 29 of 30 and 18 of 20 (the 1.x survivors), gatesim, rtl, equiv and crossings pass | all pass (port bench not run) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (run 22c), 30 in the release run (22r) | SIGNOFF PASS (runs 21, 21c, 21r) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (run 22c), 30 in the release runs (22r, 22f) | SIGNOFF PASS (runs 21, 21c, 21r) |
 
 What stays open:
 
