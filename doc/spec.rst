@@ -243,7 +243,7 @@ margin                            10.2 ns      8.3 ns
 margin in ring cycles             1.02         0.83
 ================================  ===========  ===========
 
-The 32 cycles stay at 833 ps. The margin falls to 0.83 of a ring cycle and still covers the two ring cycles in full. The locked bench's clk reset steps around the hand-back (tests resets and bist) run at 833 ps and pass (Verification, Runs).
+The 32 cycles stay at 833 ps. The margin falls to 0.83 of a ring cycle and still covers the two ring cycles in full. The sign-off bench's clk reset steps around the hand-back (tests resets and bist) run at 833 ps and pass (Verification, Runs).
 
 A run takes 2,560 cycles plus the drain and a few cycles of pipeline, about 2.4 us at 889 ps and 2.2 us at 833 ps. The line buffer contents are lost, and the next frame's first two rows rewrite them before any unmasked use.
 

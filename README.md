@@ -53,7 +53,7 @@ Figures of release 2.1 come from runs 22 and 22c (the layout of commit e2177b0),
 | Scan | full scan, eight chains | 852 in chains 0 to 5, 853 in chain 6 on clk, 761 on ring_clk; shift passes on all eight; 15 spare flops outside by plan | 851, 852, 851, 852, 851, 852, 852, 761 |
 | BIST | March C- on all eight SRAMs | `test=bist` and `test=bist_fault` pass on the final netlist at 833 ps, with the reset steps | pass |
 | Placed instances | about 50,000 | 48,824 standard cells (taps and fill aside) and 8 SRAMs | 49,959 |
-| Resets and handshakes | each reset's minimum covers every handshake, tested together from a random start | both resets at their minimum in three orders and at 72 phases, and 16 random power-up states (port bench); the locked bench's reset steps | failed both-resets cases (port bench on 2.0's RTL) |
+| Resets and handshakes | each reset's minimum covers every handshake, tested together from a random start | both resets at their minimum in three orders and at 72 phases, and 16 random power-up states (port bench); the sign-off bench's reset steps, with both resets at their minimum and a COMMIT waiting at four phases | failed both-resets cases (port bench on 2.0's RTL) |
 | Function | bench, coverage, mutants, gatesim, equivalence | bench 16 of 16 at 833 ps, port bench 44 of 44, coverage 100% of lines and branches, mutants 29 of 30 and 18 of 20 (the 1.x survivors), gatesim, rtl, equiv and crossings pass | all pass (port bench not run) |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (run 22c), 30 in the release runs (22r, 22f) | SIGNOFF PASS (runs 21, 21c, 21r) |
 
