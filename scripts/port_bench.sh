@@ -27,7 +27,7 @@ for name in json.load(open(sys.argv[1]))["files"]:
     print(sys.argv[2].rstrip("/") + "/" + name.split("/", 1)[1])
 ' "${DESIGN_JSON:-design.json}" "$rtl")
 sources+=(tests/fourstate/icg_model.v tb/fakeram_256x64.v)
-for file in "${sources[@]}" tests/ports/port_bench_pkg.sv tests/ports/port_tb.sv; do
+for file in "${sources[@]}" tb/dbf_ref_pkg.sv tests/ports/port_bench_pkg.sv tests/ports/port_tb.sv; do
   if [ ! -f "$file" ]; then
     echo "port bench: missing $file" >&2
     exit 2
@@ -40,7 +40,7 @@ rm -f "$work"/logs/*.log
 start=$(date +%s)
 if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --no-sched-zero-delay \
   --x-assign unique --x-initial unique -j "$jobs" --top-module port_tb -Mdir "$work/obj" \
-  tests/ports/port_bench_pkg.sv "${sources[@]}" tests/ports/port_tb.sv > "$work/build.log" 2>&1; then
+  tb/dbf_ref_pkg.sv tests/ports/port_bench_pkg.sv "${sources[@]}" tests/ports/port_tb.sv > "$work/build.log" 2>&1; then
   grep '%Error' "$work/build.log" | head -20 >&2
   echo "port bench: build failed, see $work/build.log" >&2
   exit 2

@@ -1,30 +1,6 @@
 package port_bench_pkg;
 
-  // REGISTER MAP
-  localparam logic [7:0] REG_STATUS      = 8'h00;
-  localparam logic [7:0] REG_CONTROL     = 8'h01;
-  localparam logic [7:0] REG_WIDTH       = 8'h02;
-  localparam logic [7:0] REG_HEIGHT      = 8'h03;
-  localparam logic [7:0] REG_EDGE        = 8'h04;
-  localparam logic [7:0] REG_MASS_FLOOR  = 8'h05;
-  localparam logic [7:0] REG_SHIFTS      = 8'h06;
-  localparam logic [7:0] REG_AMP_TABLE   = 8'h10;
-  localparam logic [7:0] REG_RANGE_TABLE = 8'h40;
-
-  localparam logic [15:0] CTRL_COMMIT = 16'h0001;
-
-  localparam logic [1:0] RESP_NONE    = 2'd0;
-  localparam logic [1:0] RESP_DONE    = 2'd1;
-  localparam logic [1:0] RESP_REFUSED = 2'd2;
-  localparam logic [1:0] RESP_NO_REG  = 2'd3;
-
-  // STATUS BITS
-  localparam int ST_PENDING        = 0;
-  localparam int ST_BUSY           = 1;
-  localparam int ST_SHORT_LINE     = 8;
-  localparam int ST_LONG_LINE      = 9;
-  localparam int ST_EARLY_FRAME    = 10;
-  localparam int ST_NO_FRAME_START = 11;
+  import dbf_ref_pkg::*;
 
   function automatic logic [31:0] ring_packet(bit write, logic [7:0] address, logic [15:0] data);
     return {4'h1, write, 1'b0, RESP_NONE, address, data};

@@ -1,6 +1,7 @@
 `timescale 1ns/1ps
 
 module port_tb;
+  import dbf_ref_pkg::*;
   import port_bench_pkg::*;
 
   localparam int DEFAULT_WIDTH = 640;
